@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the
+requirements and the plan. Findings R1 to R8 come from that review. When the specification
+changed three points of the plan, it was reviewed again in the same way, with only the
+requirements, the specification and the interface document, and findings R9 to R18 come from
+that second review. Each finding below gives the failing case they worked through, its
+severity, the fix that the specification now carries, and the test or run that covers it. The
+state column says what has been run so far, and from which run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - The SRAM supply pins are Metal4 columns running north to south, and the planned Metal5
+       straps ran the same way, so nothing crossed them. TopMetal1 ran parallel to the chip's
+       TopMetal2. Grid, LVS and IR drop would fail on all seven macros.
+     - high
+     - Metal5 straps run east to west over the core and every SRAM, with a VDD stripe over both
+       the VDD! and VDDARRAY! bands. TopMetal1 straps run north to south and are the block's
+       supply pins.
+     - signoff grid, macros, ir and lvs on the first routed run; the floorplan check of strap
+       layers and directions
+     - open
+   * - R2
+     - In sustained traffic the next step's edges arrive while u_ts is read and the next marker
+       is offered long before cycle 200. A registered w_ready was set before the word was
+       visible, so edges collided on u_ts and the marker was taken early. A combinational
+       w_ready has 0.45 ns and needs about 0.7 ns.
+     - high
+     - The receiver looks at a word before it accepts it. In a running step w_ready drops for a
+       cycle after each header and rises only when the offered word has a slot. Packet bodies
+       run at full rate.
+     - bench run ``early`` (marker held to cycle 200, edges held to cycle 40, checked at the
+       ports), the RTL's one-user assertion on every SRAM port, ``FIGURE step_cycles``
+     - open
+   * - R3
+     - A marker right after reset makes the front end read u_hst, which holds unknown data after
+       power-up and old histories after a reset in traffic. Steps before the first commit read
+       unwritten records with out-of-range node numbers.
+     - high
+     - The first-step flag zeroes every u_hst read in the first step. The configured flag zeroes
+       every u_par and matrix read until the first swap, and an all-zero record is a disabled
+       entry. Configuration does not survive reset.
+     - bench run ``reset`` (reset inside packets and in mid-frame, then a marker in the first
+       cycle after release, against the model); the four-state Icarus run after reset
+     - open
+   * - R4
+     - With 6 lanes the step ran past cycle 199 and collided with the next front end on u_hst
+       and u_par.
+     - high
+     - LANES is 8, the history starts at the last drain, and the specification's slot table ends
+       the step's last access at cycle 175.
+     - the RTL's assertion that no step access falls after cycle 199; ``FIGURE step_cycles`` of
+       the ``workload`` run
+     - open
+   * - R5
+     - A load right after a commit overwrote the shadow half that was about to become active. A
+       partial load after two commits activated words from two commits back.
+     - high
+     - A configuration packet between a commit and its swap sets error 5 and writes nothing. A
+       load before a commit must write every word of the memories it targets.
+     - bench run ``commit`` (load, commit and load in one step; a partial load after two commits)
+     - open
+   * - R6
+     - A 32-word parameter packet started late in a step had too few free write cycles before
+       cycle 200 and pushed the next marker several cycles later.
+     - medium
+     - A packet holds at most 32 payload words, and the interface gives the free write cycles
+       and the latest start of a packet (cycle 135 for 32 parameter words, 167 for 32 matrix
+       words).
+     - bench run ``workload`` with a 32-word packet in every step, ``FIGURE step_cycles``
+     - open
+   * - R7
+     - The cell budget left out the clock, scan-enable and reset trees under IHP's fanout limit
+       of 8 and the SRAM input hold, and the SRAM read path used too little setup.
+     - medium
+     - The budget carries the trees and the three non-lane multipliers, about 36,000 placed
+       cells. The SRAM clock pins are clocked about 0.5 ns early.
+     - cell count at synthesis and at placement against the budget; setup and hold at the SRAM
+       pins in the first routed sign-off run
+     - open
+   * - R8
+     - A marker packet with a gap made the later source words parse as headers.
+     - medium
+     - A marker packet is always completed by count. A source accepted after the cycle that uses
+       it sets error 6 and the step uses zero for it.
+     - bench run ``gap``
+     - open
+   * - R9
+     - A commit swaps both memories. A load of the matrix alone followed by a commit activates a
+       parameter half that was never written, and the first commit after reset with only the
+       matrix loaded reads parameters left from before the reset.
+     - high
+     - The interface requires a load of the complete image of both memories before every
+       commit. The block cannot detect a partial image, so this is a rule for the sender.
+     - bench run ``commit`` loads both images before each commit and checks a partial load after
+       two commits against the model
+     - open
+   * - R10
+     - The interface gave three readings of w_ready between packets, which put a marker after a
+       payload word at cycle 200 or 201, and the latest packet starts fitted only one reading.
+     - medium
+     - One ordered rule now gives w_ready. The last payload word may be accepted in cycle 199,
+       and the latest 32-word starts are cycles 167 (matrix) and 135 (parameters).
+     - bench run ``workload`` checks every acceptance cycle at the ports and prints
+       ``FIGURE step_cycles``
+     - open
+   * - R11
+     - Edges of the next step are accepted from cycle 40, while the segment loop uses switch 15's
+       count and start level up to cycle 42. A single register set per switch would corrupt
+       leg 7 and the on-time of switch 15.
+     - medium
+     - Each switch has a collecting set and a running set. The marker copies one into the other,
+       and the running set is frozen for the step. An edge's u_ts half is fixed when it is
+       accepted.
+     - bench runs ``early`` and ``workload`` (edges accepted from cycle 40 in every step)
+     - open
+   * - R12
+     - The weighting formula gave J = -h for a disabled branch, while the text said J = 0.
+     - medium
+     - The formula now reads J = 0 for type 0.
+     - bench run ``random`` (disabled branches with non-zero histories are in the model's
+       circuits)
+     - open
+   * - R13
+     - u_vec no longer holds the injection and node-voltage vectors that the requirements list
+       for it, and the change table did not say so.
+     - medium
+     - Recorded as a change with its reason. Both vectors are registers, because the solve, the
+       history unit and the frame need several reads a cycle.
+     - the specification's change table; the cell count at synthesis
+     - closed
+   * - R14
+     - The slope fields are 21 bits, but Q5.16 names 22 bits in the plan's notation.
+     - low
+     - The format is Q4.16.
+     - model tests of the slope field
+     - open
+   * - R15
+     - The timing of a status clear was not given, so a clear right after an error had no defined
+       outcome.
+     - low
+     - A clear takes effect in the second cycle after it is accepted, like an error, so updates
+       keep the order of the words.
+     - bench run ``errors``
+     - open
+   * - R16
+     - scan_out was said to be low in functional mode, which is false once the chains are
+       stitched.
+     - low
+     - The port table says that scan_out is driven by the chains after stitching. Equivalence
+       leaves the scan ports out.
+     - scan shift simulation of the final netlist
+     - open
+   * - R17
+     - No port budget was given for rst_n or the scan ports.
+     - low
+     - The specification gives 3.4 ns in and 3.0 ns out in func, and half the period in shift,
+       as the limits do.
+     - signoff sdc and early checks
+     - open
+   * - R18
+     - The 3% drop limit was not split between the chip's TopMetal2 feed and the block's grid.
+     - low
+     - The block's 3% is counted from the chip's feed points on the TopMetal1 straps. The
+       TopMetal2 grid's drop is the chip's share.
+     - signoff ir with feed points at the TopMetal2 crossings
+     - open

@@ -1,0 +1,594 @@
+sws_solver specification
+========================
+
+The solver computes one time step of a switched converter model every 200 cycles of its
+133.3 MHz clock. The gate-capture unit on its west side sends the step's gate edges and then a
+step marker with the external source values. The solver averages each switch over the step,
+solves the 24-node network with a precomputed inverse conductance matrix, and sends the 24 node
+voltages to the DAC streamer on its east side. The last word of that frame leaves exactly 148
+cycles after the marker is accepted, in every step.
+
+The block is one flat level, ``sws_solver``, on IHP SG13G2. It holds about 36,000 placed
+standard cells and seven single-port SRAM macros. The circuit sizes are fixed at compile time.
+
+.. list-table:: Circuit sizes
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Note
+   * - Network nodes
+     - 24
+     - node numbers 1 to 24, node 0 is ground
+   * - Branches
+     - 32
+     - companion branches with one history each
+   * - Switches
+     - 16
+     - switches 2k and 2k+1 form leg k
+   * - Freewheeling legs
+     - 8
+     - one averaged current each
+   * - Sources
+     - 8
+     - values sent with every marker
+   * - MAC lanes (LANES)
+     - 8
+     - one matrix row each per pass, 3 passes
+
+Ports, packet formats and error codes are given in the interface document. This document gives
+the arithmetic, the step schedule, the memories and the physical plan.
+
+Number formats
+--------------
+
+State values (histories, currents, voltages, sources) are 32-bit two's complement with 20
+fraction bits (Q11.20). The other formats are listed below.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits
+   * - On-time d and segment duration
+     - unsigned, units of 1/1024 step, 0 to 1024
+     - 11
+   * - Edge time
+     - unsigned, units of 1/1024 step, 0 to 1023
+     - 10
+   * - Matrix coefficient M
+     - Q3.14 signed
+     - 18
+   * - Solve operand o
+     - Q7.10 signed
+     - 18
+   * - Lane product and accumulator
+     - 24 fraction bits
+     - 36, 48
+   * - History coefficient g (2G of the companion model)
+     - Q3.14 signed
+     - 18
+   * - Leg slope (current change over a whole step)
+     - Q4.16 signed
+     - 21
+
+Two operators are used throughout.
+
+``rnd(x, k)`` rounds the integer x to nearest at k fraction bits, with ties away from zero. For
+x of 0 or more it is ``(x + 2^(k-1)) >> k``. For negative x it is ``-((-x + 2^(k-1)) >> k)``.
+An equivalent form for hardware is ``(x + 2^(k-1) - (x < 0)) >>> k`` with an arithmetic shift.
+
+``satN(x)`` clamps x to the range of an N-bit two's complement number. Every narrowing in the
+block saturates, and every rounding uses ``rnd``. Intermediate results are exact.
+
+Function of the units
+---------------------
+
+The step runs as a fixed sequence. Each unit always processes the worst case: every switch,
+every leg with five segments, every branch and every row, whatever the configuration holds.
+
+On-time extractor (u_ontime)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each switch s has a gate level at the start of the step, L0(s), and at most two accepted edges
+(t1, l1) and (t2, l2) with t1 < t2. Its on-time is the time its gate is high, in 1/1024 of the
+step::
+
+    d(s) = L0·t1 + l1·(t2 - t1) + l2·(1024 - t2)      (two edges)
+    d(s) = L0·t1 + l1·(1024 - t1)                     (one edge)
+    d(s) = L0·1024                                    (no edge)
+
+The extractor computes d while the edges arrive, from the edges that the receiver accepts, so
+every on-time is ready in the cycle after the marker. It keeps for each switch the level after
+its last accepted edge, and that level is L0 of the next step. After reset every level is 0.
+
+Each switch therefore has two sets of state. The collecting set (level, edge count, time of the
+last edge and on-time so far) takes the edges of the next step. When the marker is accepted, the
+collecting set is copied into the running set, which holds L0, the edge count and d of the step
+that has just started, and the collecting set starts afresh with its level kept and its count
+and on-time cleared. The running set stays unchanged for the whole step, so edges of the next
+step, accepted from cycle 40 on, never disturb the segment loop, which uses the running set up
+to cycle 42. An edge belongs to the step of the next marker that is accepted after it, and its
+u_ts half is fixed when it is accepted.
+
+Segment loop (u_seg)
+~~~~~~~~~~~~~~~~~~~~
+
+Leg k is driven by switch a = 2k (high side) and switch b = 2k+1 (low side). The accepted edges
+of both switches in the step are merged by time into at most four boundaries. An edge of switch
+a goes ahead of an edge of switch b at the same time. The list is padded to four boundaries
+with the time 1024, so every leg has exactly five segments. With T0 = 0 and T5 = 1024, segment
+i (0 to 4) runs from Ti to Ti+1 and lasts ``dur(i) = Ti+1 - Ti``. Its gate levels ga and gb are
+the levels after the first i boundaries, starting from L0(a) and L0(b).
+
+Each segment has two increments, one for a conducting leg (c = 1) and one for a leg that does
+not conduct (c = 0). They are formed from the leg's slopes.
+
+.. list-table:: Segment increments
+   :header-rows: 1
+
+   * - Gate levels
+     - inc_c
+     - inc_n
+   * - ga = 1
+     - rnd(slope_hi · dur, 6)
+     - same as inc_c
+   * - ga = 0, gb = 1
+     - rnd(slope_lo · dur, 6)
+     - same as inc_c
+   * - ga = 0, gb = 0
+     - rnd(slope_off · dur, 6)
+     - 0
+
+The increment fits in 26 bits and is sign-extended to 32 bits. The loop then runs one segment a
+cycle, with the leg current i (Q11.20) and the conduction bit c as its only state::
+
+    x    = c ? inc_c : inc_n
+    sum  = sat32(i + x)
+    i'   = sum > 0 ? sum : 0
+    c'   = sum > 0
+
+The five segments of one leg issue in consecutive cycles, so the select, the saturating add, the
+clamp at zero, the sign test and the bit update all lie in one cycle. This is the block's
+critical one-cycle path. Its registers sit in module ``sws_segloop_core`` and form the timing
+path group ``segment_loop``, on which no exception is allowed. The current and the bit of every
+leg are kept from step to step and cleared by reset. After the last segment of a step, the leg's
+current is its injection value.
+
+Weighting unit (u_weight)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every branch b has a record with a type, a switch number sw, nodes p and n, and a history
+coefficient g. Its history h is the value that the history unit wrote in the previous step (zero
+in the first step after reset). The weighting unit forms the branch's injection current J::
+
+    J_on  = h
+    J_off = (type = 1) ? h : sat32(-h)
+    dd    = (type = 3) ? d(sw) : 0
+    J     = (type = 0) ? 0 : sat32(J_off + rnd((J_on - J_off) · dd, 10))
+
+Type 0 is a disabled branch, whose J is 0 and which adds nothing to the injection. Type 1 is a
+companion branch that injects its history (J = h), type 2 one that injects its negated history
+(J = -h), and type 3 a switch branch that blends the two by the on-time of switch sw. The
+companion conductances are constant, so the precomputed inverse matrix stays valid in every
+switch state. ``J_on - J_off`` is exact in 33 bits.
+
+Injection assembly (u_inj)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The injection register holds 24 values acc(0) to acc(23), cleared in cycle 0 of every step. A
+term (x, p, n) subtracts x at node p and adds x at node n, each add with sat32. A node number of
+0, or above 24, is ground and is skipped. A term whose p equals n is skipped entirely. The terms
+arrive in this order, one a cycle:
+
+1. the 32 branches, term (J, p, n), in branch order,
+2. the 8 legs, term (i, p, n), in leg order,
+3. the 8 sources, term (s, 0, node), in source order.
+
+A source value that is late (see the interface document) is taken as zero.
+
+The operand of column j is ``o(j) = sat18(rnd(acc(j), 10))``.
+
+Solver (u_mac)
+~~~~~~~~~~~~~~
+
+The solver multiplies the inverse matrix by the operand vector. Row r of the result is::
+
+    y(r) = sum over j = 0..23 of M(r, j) · o(j)          (exact, fits in 48 bits)
+    v(r) = sat32(rnd(y(r), 4))
+
+The solve runs in three passes. In pass p, lane l accumulates row 8p + l over the columns j = 0
+to 23, so every lane takes the same broadcast operand o(j) in the same cycle. Each lane has one
+18 x 18 multiplier, registered ahead of its 48-bit accumulator. v(r) is the voltage of node
+r + 1.
+
+Writeback (u_wb) and frame (u_tx)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writeback rounds and saturates the eight results of a pass into the voltage register, 24
+words of 32 bits with two read ports for the history unit and one for the frame transmitter. The
+frame is the 24 words v(0) to v(23) in that order, one a cycle. The voltage register is cleared
+by reset.
+
+History unit (u_hist)
+~~~~~~~~~~~~~~~~~~~~~
+
+After the last pass, the history unit updates every branch, one a cycle::
+
+    vb     = sat32(V(p) - V(n))          V(0) = 0, V(node) = v(node - 1)
+    h_next = (type = 0) ? 0 : sat32(J + rnd(g · vb, 14))
+
+J is the branch's injection value of this step. For a companion branch this is
+``h(n+1) = i(n) + G·v(n)`` with ``i(n) = G·v(n) + J(n)``, as in trapezoidal integration.
+
+Step schedule
+-------------
+
+Cycle 0 is the cycle in which the marker header is accepted. The step sequencer (u_seq) counts
+the cycles of the step and runs every unit from fixed cycles of that count. After cycle 199 the
+step is over and the block is idle until the next marker is accepted, which can happen at cycle
+200 at the earliest. A marker is therefore accepted at least 200 cycles after the previous one.
+
+Memory access timing
+~~~~~~~~~~~~~~~~~~~~
+
+An access in cycle a drives the address, enables and write data on the SRAM pins during cycle a,
+and the SRAM takes them at the clock edge that ends cycle a. Read data appears during cycle a + 1
+and is captured at the end of a + 1 into a register placed next to the macro's pins, with no
+logic in between. The captured word can be used in cycle a + 2 only, because the next access
+overwrites it. A write takes its data from a register.
+
+Front end, cycles 1 to 62
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end runs in eight windows of five cycles, one for each leg. Window w (0 to 7) starts at
+cycle B = 5w + 1.
+
+.. list-table:: Front-end window w (B = 5w + 1)
+   :header-rows: 1
+
+   * - Cycle
+     - u_ts read
+     - u_par read
+     - u_hst read
+   * - B
+     - switch 2w, slot 0
+     - branch 4w
+     - branch 4w
+   * - B + 1
+     - switch 2w, slot 1
+     - branch 4w + 1
+     - branch 4w + 1
+   * - B + 2
+     - switch 2w + 1, slot 0
+     - branch 4w + 2
+     - branch 4w + 2
+   * - B + 3
+     - switch 2w + 1, slot 1
+     - branch 4w + 3
+     - branch 4w + 3
+   * - B + 4
+     - none
+     - leg record w
+     - none
+
+The branch read in cycle a = B + i (i from 0 to 3) is weighted through a fixed pipeline. Its
+record and history are used in cycle a + 2, the product is formed in a + 3, the sum is rounded
+and saturated in a + 4, and J is valid in a register in cycle a + 5. In that cycle J is written
+to u_vec and its injection term is applied. The branch terms therefore fall in cycles 6 to 9, 11
+to 14 and so on, up to 41 to 44.
+
+The leg's edges are used in cycles B + 2 to B + 5 and sorted in B + 6, when the leg record is
+used too. The five increments are multiplied in cycles B + 7 to B + 11 and rounded one cycle
+later. The loop runs segment i in cycle B + 9 + i, and the leg's final current is valid from
+cycle B + 14, that is 5w + 15.
+
+After the windows, the leg and source terms are formed. The node word that a term needs is read
+two cycles ahead of the term register, and the term is applied in the cycle after that.
+
+.. list-table:: Leg and source terms (k from 0 to 7)
+   :header-rows: 1
+
+   * - Term
+     - u_par read
+     - Term applied
+   * - leg k
+     - 44 + k, word 40 + k/4
+     - 47 + k
+   * - source k
+     - 52 + k, word 42
+     - 55 + k
+
+The last term is applied in cycle 62, so the injection register is final from cycle 63.
+
+Solve, cycles 63 to 140
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The solve reads u_mtx0 to u_mtx2 together in cycle a = 64 + 24p + j for pass p (0 to 2) and
+column j (0 to 23). The operand o(j) is selected and rounded in cycle a - 1, crosses the middle
+macro row through two registers, and reaches every lane's operand register for cycle a + 2,
+together with the captured coefficient. The product is registered at the end of a + 2 and
+accumulated at the end of a + 3. The accumulator of pass p is final in cycle 91 + 24p, when the
+writeback rounds it, and rows 8p to 8p + 7 of the voltage register are valid from cycle
+92 + 24p (92, 116 and 140).
+
+Frame, cycles 125 to 148
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word k of the frame, v(k), is on e_data with e_valid high in cycle 125 + k, and e_last is high
+with word 23 in cycle 148. The output register of word k is loaded at the end of cycle 124 + k,
+so word 16 is loaded at the end of cycle 140, the first cycle in which row 16 is valid. The
+frame cannot start earlier, and this fixes the latency at 148 cycles.
+
+History, cycles 138 to 175
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Branch b is read from u_par (its record) and u_vec (its J) in cycle 138 + b. Its node voltages
+are read from the voltage register in cycle 140 + b, its product is formed over the next cycles,
+and h is written to u_hst in cycle 144 + b. The last access of the step is this write of branch
+31 in cycle 175.
+
+Slot table
+~~~~~~~~~~
+
+The table gives the owner of every SRAM port in every cycle of the step. Cycles not listed for a
+memory are idle, and configuration writes may use them (see below).
+
+.. list-table:: SRAM port owners by cycle
+   :header-rows: 1
+
+   * - Memory
+     - Cycles
+     - Owner and access
+   * - u_ts
+     - 5w + 1 to 5w + 4, w = 0 to 7
+     - segment loop, read, half (step mod 2)
+   * - u_ts
+     - any cycle outside 1 to 40
+     - receiver, edge write, half (collecting step mod 2)
+   * - u_par
+     - 1 to 40
+     - weighting and segment loop, read, active half
+   * - u_par
+     - 44 to 59
+     - injection (leg and source nodes), read, active half
+   * - u_par
+     - 138 to 169
+     - history unit, read, active half
+   * - u_hst
+     - 5w + 1 to 5w + 4, w = 0 to 7
+     - weighting, read, half (step mod 2)
+   * - u_hst
+     - 144 to 175
+     - history unit, write, half (step + 1 mod 2)
+   * - u_vec
+     - 5w + 6 to 5w + 9, w = 0 to 7
+     - weighting, write J, half (step mod 2)
+   * - u_vec
+     - 138 to 169
+     - history unit, read J, half (step mod 2)
+   * - u_mtx0 to u_mtx2
+     - 64 to 135
+     - solver, read, active half
+
+Two bounds apply to later changes of the schedule: the last frame word must leave by cycle 192,
+and the last memory access must fall by cycle 199. The schedule above leaves 44 and 24 cycles.
+A stage added by timing closure must be paid for inside these margins, and the smaller one, 24
+cycles after the last u_hst write, is the binding one.
+
+Memories
+--------
+
+Every macro is an RM_IHPSG13_1P single-port SRAM behind a wrapper, which ties A_DLY to 1 and the
+BIST inputs to 0, and holds the memory disabled while scan_en is high. The wrapper captures the
+read data in a register next to the macro's pins.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content
+     - Halves (address bit 7)
+   * - u_mtx0, u_mtx1, u_mtx2
+     - 256x48
+     - inverse matrix, together one 144-bit word per address
+     - active and shadow
+   * - u_par
+     - 256x64
+     - branch, leg and source records
+     - active and shadow
+   * - u_ts
+     - 256x16
+     - edge slots, 2 per switch
+     - step parity
+   * - u_hst
+     - 256x32
+     - branch histories h
+     - step parity
+   * - u_vec
+     - 256x32
+     - branch injection values J
+     - step parity
+
+Matrix
+~~~~~~
+
+The word at address ``half·128 + 24p + j`` of the three matrix macros, read side by side as a
+144-bit word {u_mtx2, u_mtx1, u_mtx0}, holds M(8p + l, j) for lane l in bits 18l + 17 to 18l.
+Words 72 to 127 of each half are not used.
+
+Parameter records
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: u_par words (64 bits, in each half)
+   :header-rows: 1
+
+   * - Word
+     - Record
+     - Fields (bits)
+   * - 0 to 31
+     - branch b = word
+     - type [1:0], sw [7:4], p [12:8], n [20:16], g [49:32]
+   * - 32 to 39
+     - leg k = word - 32, slopes
+     - slope_hi [20:0], slope_lo [41:21], slope_off [62:42]
+   * - 40, 41
+     - leg nodes, legs 4(word - 40) + m, m = 0 to 3
+     - p [10m+4:10m], n [10m+9:10m+5]
+   * - 42
+     - source nodes, source k = 0 to 7
+     - node [5k+4:5k]
+
+Unused bits are ignored, and words 43 to 127 are not used. An all-zero record is a disabled
+entry: a branch of type 0, a leg with zero slopes on ground, a source on ground.
+
+Edges, histories and injection values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+u_ts holds the accepted edges of the step being collected at address ``half·128 + 2s + slot``,
+with the time in bits 9:0 and the new level in bit 10. Slot 0 holds the first accepted edge of
+switch s and slot 1 the second. The edge counts of every switch are kept in registers, and slots
+beyond the count are never used. u_hst holds h of branch b at address ``half·128 + b``, and u_vec
+holds J of branch b at the same address.
+
+Reset, first step and configuration
+-----------------------------------
+
+Reset clears the flip-flops only. Two flags stand in for the contents of the memories.
+
+The first-step flag is set by reset and cleared at the end of the first step. While it is set,
+every word read from u_hst is replaced by zero after its capture register. The first step then
+writes every history, and the next step reads only written words. u_vec needs no flag, because
+every J is written in the front end before the history unit reads it in the same step.
+
+The configured flag is cleared by reset and set by the first swap. While it is clear, every word
+read from u_par and from the matrix macros is replaced by zero after its capture register. Every
+record then reads as disabled, so steps before the first commit send frames of zeros at the
+fixed cycle and write zero into every history.
+
+Configuration packets write the shadow half of the matrix or of u_par, and only in cycles in
+which that memory's port is idle. A commit swaps the active and shadow halves of both at the next
+marker, which sets the configured flag. After a swap the shadow half holds the image from two
+commits earlier, so every commit must be preceded by a load of the complete image of both
+memories: all 576 matrix coefficients and all 43 parameter words (86 payload words). The block
+cannot tell a partial image from a complete one.
+Configuration does not survive reset, and the active halves are half 0 after reset.
+
+Reset also clears the leg currents and bits, the gate levels, the edge counts, the injection and
+voltage registers, the receiver's state and the status. The step counter goes idle, so the first
+word after reset can be a marker, accepted in the first cycle after the release.
+
+Clocking and test
+-----------------
+
+The block has one clock, ``clk``. Both neighbours are synchronous on it. Every flip-flop takes
+rst_n on its asynchronous reset pin, and the chip releases rst_n synchronously to clk.
+
+Clock gates are sg13g2_slgcp_1 cells behind the wrapper ``sws_clock_gate``, with the test enable
+on scan_en. The lanes, the history unit and the register banks that share an enable are gated.
+Every flip-flop is a muxed-D scan flip-flop on one of 8 chains, which the flow stitches by
+placement. The RTL declares scan_in and scan_out, with scan_out tied low.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Held inputs
+   * - func
+     - 7.5 ns
+     - scan_en = 0
+   * - shift
+     - 40 ns
+     - scan_en = 1, rst_n = 1
+
+At-speed capture is timed by func.
+
+Timing budget
+-------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps of uncertainty, and
+hold at the slow and fast corners with 50 ps. The west link has 3.4 ns of input delay and 3.4 ns
+of output budget, so w_ready comes from a register and no path runs from w_data to w_ready in
+one cycle. The east link has 3.0 ns of output budget, and e_valid, e_last and e_data come from
+registers. In func, rst_n, scan_en and scan_in have 3.4 ns of input delay and sts_err, sts_code
+and scan_out 3.0 ns of output budget. In shift, every port has half the period on each side.
+
+The SRAMs give read data 5.26 to 5.57 ns after the clock at the slow corner. With 7.5 ns, less
+0.25 ns of uncertainty, 5.85 ns of access with the 5% derate and 0.34 ns of capture setup, the
+read path keeps about 1.0 ns for skew and wire. The capture registers are therefore placed within
+about 100 um of the pins, and the SRAM clock pins are clocked about 0.5 ns ahead of the
+registers around them. This also covers most of the SRAM input hold (1.0 ns on A_DIN and A_BM,
+0.85 ns on A_ADDR at the slow corner) without delay cells.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is high, sized for 54% utilization of standard
+cells and macros over the core. The seven macros cover 0.433 mm2. With the planned 0.60 mm2 of
+standard cells, the core is (0.433 + 0.60) / 0.54 = 1.91 mm2, which gives about 1,750 by
+1,090 um. The outline is fixed from the first synthesis.
+
+The SRAM pins all lie on the macro's long bottom edge. Macros in the north row are placed R0
+(pins facing south) and macros in the south row MX (pins facing north). In the middle row u_par
+is placed R0 and u_mtx2 MX, so that the three matrix macros face the lane band.
+
+::
+
+    north  [u_ts]            [ u_mtx0 R0 ][ u_mtx1 R0 ]
+     w_* -> rx, extractor     lane band: 8 lanes, coefficient capture, writeback, tx -> e_*
+                   [     u_par R0     ]  [ u_mtx2 MX ]
+            front-end band: weighting, segment loop, injection, history
+    south          [ u_hst MX ] [ u_vec MX ]       clk, rst_n, scan_*, sts_* pins
+
+The west end of the middle row is left open, so the receiver reaches both bands. The operand
+crosses the middle row once, through the channel between u_par and u_mtx2, with a register on
+each side, so that every lane receives it in the same cycle. Channels between macros are kept
+free of cells by blockages, and macros on the die edge are placed flush with the core.
+
+Pins: w_* on the west edge, e_* on the east edge, and clk, rst_n, scan_* and sts_* on the south
+edge. Signals are routed on Metal1 to Metal5.
+
+Power grid
+----------
+
+The grid follows the PDK's preferred directions. The core has Metal1 rails, Metal5 straps running
+east to west and TopMetal1 straps running north to south. The TopMetal1 straps are the block's
+supply pins, and the chip feeds them from its own east-to-west TopMetal2 grid, which the block
+does not use. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are Metal4 columns running north
+to south with Metal1 to Metal3 obstructed, so a macro grid of east-to-west Metal5 stripes crosses
+every column. At least one VDD stripe lies over the VDD! band (y 0 to 38.8 um in R0) and one over
+the VDDARRAY! band (y 45.5 to 118.8 um), mirrored for MX. The static drop is at most 3% of the
+supply on each rail, from the chip's feed points on the TopMetal1 straps to every cell and macro
+pin. The drop in the chip's own TopMetal2 grid comes on top and is the chip's share.
+
+Changes from the reviewed plan
+------------------------------
+
+Three points of the plan changed while the schedule was written. Each keeps the plan's units,
+macros and bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The on-time extractor computes d as the edges are accepted, and the segment loop alone
+       reads u_ts.
+     - A switch branch can name any switch, so weighting could not start before every switch
+       had been read from u_ts, which ended the front end near cycle 79 and the history near
+       cycle 195. Computed on arrival, every d is ready at cycle 1 and the front end ends at
+       cycle 62.
+   * - u_vec holds the branch injection values J. The injection vector and the node voltages,
+       which the requirements place in this memory, are kept in the injection register and the
+       voltage register (24 x 32 bits each).
+     - The solve needs the operand of a new column in every cycle, the history unit reads two
+       node voltages a cycle and the frame a third, which a single-port memory cannot serve. No
+       unit would read the vectors back from u_vec. The first-step flag then applies to u_hst
+       alone. The two registers are part of the 6,000-cell budget of the writeback and injection
+       assembly.
+   * - Leg slopes are 21 bits (Q4.16), so one 64-bit u_par word holds a leg's three slopes.
+     - The front-end window has one free u_par slot for each leg. The slope multiplier is
+       21 x 11 bits instead of about 32 x 11.

@@ -1,0 +1,127 @@
+sws_solver verification
+=======================
+
+The block is verified from its ports by one self-checking testbench, ``tb/sws_solver_tb.sv``,
+which plays a stimulus file into the west link and compares every east frame with the frames
+that the Python reference model computed for the same stimulus. The model in ``model/`` follows
+the specification bit for bit. Its generator writes the vector files into ``tests/cases/``, and
+those files are committed with the generator that made them.
+
+Runs
+----
+
+Every run is selected by a plusarg ``+test=NAME`` and reads ``tests/cases/NAME.stim.hex`` and
+``tests/cases/NAME.frames.hex`` from the project's root. All runs together stay under 40 seconds
+in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Review finding
+   * - workload
+     - sustained traffic offered as fast as w_ready allows: in every step 32 edges, one
+       configuration packet of 32 payload words at the latest start that the interface allows,
+       and a marker with 8 sources; prints ``FIGURE step_cycles N``, the mean cycles between
+       accepted markers, and gives the activity for power
+     - R4, R6
+   * - switching
+     - switching workloads: on-times of 0 and 1024, edges at 0 and 1023, one and two edges,
+       legs that clamp at zero and legs that conduct through whole steps
+     -
+   * - early
+     - the next marker and new edges offered right after the sources, so that the marker waits
+       for cycle 200 and the edges wait for the end of the u_ts reads
+     - R2
+   * - reset
+     - reset in mid-traffic (inside a marker packet and inside a configuration packet) and in
+       mid-frame, each followed by a marker in the first cycle after the release
+     - R3
+   * - commit
+     - load, commit and load within one step; a partial load after two commits
+     - R5
+   * - gap
+     - gaps inside marker packets, short ones that keep every source on time and long ones that
+       make sources late
+     - R8
+   * - errors
+     - unknown headers, third edges, edges not later than the previous one, invalid
+       configuration packets, status clear
+     -
+   * - saturation
+     - values at the ends of every format, so that every saturation and every rounding tie is
+       reached
+     -
+   * - random
+     - random circuits and traffic from a fixed seed
+     -
+
+Checks in every run
+-------------------
+
+The testbench checks these rules from the ports in every cycle:
+
+* every frame word equals the model's, e_valid is high for 24 consecutive cycles, e_last is high
+  with the 24th word only, and e_data is zero while e_valid is low,
+* the last frame word comes exactly 148 cycles after its marker is accepted, in every step, and
+  the run prints ``FIGURE latency_cycles 148`` once it has seen a frame,
+* markers are accepted at least 200 cycles apart,
+* in a running step, no edge is accepted in cycles 0 to 39 and no configuration payload word is
+  accepted unless its write cycle is free (interface document, free write cycles),
+* w_ready is low while rst_n is low, and no word is accepted then,
+* the status equals the model's at each status check,
+* a watchdog ends a run that stops making progress.
+
+The RTL carries its own assertions, which fail the run when one breaks: every SRAM port has at
+most one user in a cycle, and no step access falls after the step's cycle 199.
+
+A run passes when it ends with the line ``BENCH PASS`` and has printed no ``BENCH FAIL``.
+
+Vector files
+------------
+
+A stimulus file holds one 64-bit entry a line, in hexadecimal, with the operation in bits 63:60,
+an argument in bits 59:32 and a data word in bits 31:0.
+
+.. list-table:: Stimulus operations
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Argument
+     - Data
+     - Action
+   * - 0
+     - end
+     - none
+     - none
+     - wait for the remaining frames, then finish
+   * - 1
+     - send
+     - idle cycles before the word is offered
+     - west word
+     - offer the word with w_valid high and hold it until it is accepted
+   * - 2
+     - reset
+     - [27:16] cycles to wait after the last acceptance, [15:0] cycles with rst_n low
+     - none
+     - assert rst_n, release it just after a rising edge of clk
+   * - 3
+     - status
+     - cycles to wait after the last acceptance, at least 3
+     - expected {sts_err, sts_code} in bits 4:0
+     - compare the status
+   * - 4
+     - idle
+     - cycles
+     - none
+     - keep w_valid low
+
+The frame file holds 32-bit words, 24 for every marker in the stimulus, in marker order. A frame
+that a reset cuts (rst_n falls before its last word) is compared only for the words sent before
+the reset, and the model writes zeros for a marker whose packet the reset cuts.
+
+The model computes which source words are late from the stimulus alone. Inside a marker packet
+w_ready is always high, so source k is accepted in cycle ``sum of (gap + 1)`` over sources 0 to k,
+counting from the marker's cycle 0.
