@@ -1,0 +1,978 @@
+#!/usr/bin/env python3
+# sws_solver test vector generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from circuits import (COEFFICIENT_MAX, COEFFICIENT_MIN, CURRENT_ONE, SLOPE_MAX, WORD_MAX, WORD_MIN,
+                      Circuit, fixed, perturbed, physical_circuit, pwm_edges, wave_sources)
+from link_timing import LinkTiming
+from sws_model import (BRANCHES, LEGS, MASK32, NODES, OP_END, OP_IDLE, OP_RESET, OP_SEND, OP_STATUS,
+                       SOURCES, SWITCHES, TARGET_MATRIX, TARGET_PARAMETERS, Solver, UnknownRead, clear_word,
+                       commit_word, compare_frames, config_word, edge_word, marker_word, replay, wrap)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+GENERATOR = 'model/gen_cases.py'
+
+CLEAN = 0x00
+MATRIX_LATEST_START = 167
+PARAMETERS_LATEST_START = 135
+
+
+def flagged(code):
+    return 0x10 | code
+
+
+class GenerationError(Exception):
+    pass
+
+
+class Stimulus:
+    """Stimulus entries of one run, fed to the model and the link timing as they are written."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.ops = []
+        self.solver = Solver()
+        self.timing = LinkTiming()
+        self.words = 0
+        self.checks = []
+        self.step = 0
+        self.followers = {}
+        self.detected = {}
+
+    def follow(self, variants):
+        """Feed every later entry to these variant models and note when one differs."""
+        for name, variant in variants.items():
+            self.followers[name] = variant()
+
+    def detect(self, name):
+        self.detected[name] = len(self.solver.frames)
+        del self.followers[name]
+
+    def compare_followers(self):
+        frames = self.solver.frames
+        for name, follower in list(self.followers.items()):
+            if len(follower.frames) != len(frames) or follower.frames[-1:] != frames[-1:]:
+                self.detect(name)
+
+    # Stimulus operations
+
+    def send(self, word, gap=0):
+        word &= MASK32
+        self.ops.append((OP_SEND, gap, word))
+        count = len(self.solver.frames)
+        self.solver.accept(word, gap)
+        for name, follower in list(self.followers.items()):
+            try:
+                follower.accept(word, gap)
+            except UnknownRead:
+                self.detect(name)
+        if len(self.solver.frames) != count:
+            self.compare_followers()
+        self.words += 1
+        return self.timing.send(word, gap)
+
+    def idle(self, cycles):
+        self.ops.append((OP_IDLE, cycles, 0))
+        self.timing.idle(cycles)
+
+    def status(self, expect, wait=3):
+        value = self.solver.status()
+        if value != expect:
+            raise GenerationError('%s: model status %02x, intended %02x' % (self.name, value, expect))
+        self.ops.append((OP_STATUS, wait, value))
+        for name, follower in list(self.followers.items()):
+            if follower.status() != value:
+                self.detect(name)
+        self.timing.idle(wait)
+        self.checks.append(value)
+
+    def reset(self, wait, low=4):
+        self.ops.append((OP_RESET, (wait << 16) | low, 0))
+        count = len(self.solver.frames)
+        self.solver.reset(write_settled=wait >= 1)
+        for follower in self.followers.values():
+            follower.reset(write_settled=wait >= 1)
+        if len(self.solver.frames) != count:
+            self.compare_followers()
+        self.timing.reset(wait, low)
+
+    def end(self):
+        self.ops.append((OP_END, 0, 0))
+
+    # Packets
+
+    def edges(self, items, gap=0):
+        for switch, level, time in items:
+            self.send(edge_word(switch, level, time), gap)
+
+    def marker(self, sources=None, gaps=None, gap=0):
+        if sources is None:
+            sources = self.sources()
+        gaps = gaps or [0] * SOURCES
+        first = self.send(marker_word(), gap)
+        for value, source_gap in zip(sources, gaps):
+            self.send(value, source_gap)
+        return first
+
+    def sources(self, **options):
+        self.step += 1
+        return wave_sources(self.rng, self.step, **options)
+
+    def packet(self, target, start, words, gap=0):
+        header = self.send(config_word(target, start, len(words)), gap)
+        for word in words:
+            self.send(word)
+        return header
+
+    def load(self, target, payload, start=0, gap=0):
+        for offset in range(0, len(payload), 32):
+            self.packet(target, start + offset, payload[offset:offset + 32], gap if offset == 0 else 0)
+
+    def full_load(self, circuit, gap=0):
+        self.load(TARGET_MATRIX, circuit.payload(TARGET_MATRIX), gap=gap)
+        self.load(TARGET_PARAMETERS, circuit.payload(TARGET_PARAMETERS))
+
+    def commit(self, gap=0):
+        return self.send(commit_word(), gap)
+
+    def clear(self):
+        self.send(clear_word())
+
+    def wait_for(self, cycle):
+        """Cycles to wait after the last acceptance so that rst_n falls in step cycle `cycle`."""
+        return cycle - self.timing.step_cycle() - 1
+
+    # Output
+
+    def summary(self):
+        frames = self.solver.frames
+        nonzero = sum(1 for frame in frames if any(frame))
+        saturated = sum(1 for frame in frames for v in frame if v in (0x7FFFFFFF, 0x80000000))
+        codes = sorted({value & 0xF for value in self.checks if value})
+        gaps = [b - a for a, b in zip(self.timing.markers, self.timing.markers[1:])]
+        return {
+            'markers': len(frames),
+            'entries': len(self.ops),
+            'words': self.words,
+            'cycles': self.timing.now,
+            'nonzero_frames': nonzero,
+            'saturated_words': saturated,
+            'status_checks': len(self.checks),
+            'codes': codes,
+            'resets': sum(1 for op in self.ops if op[0] == OP_RESET),
+            'marker_spacing': (min(gaps), max(gaps)) if gaps else None,
+        }
+
+    def verify(self):
+        """Replay the written entries into a fresh model and compare with the frames kept."""
+        entries = [(op << 60) | (argument << 32) | data for op, argument, data in self.ops]
+        solver, mismatches = replay(entries)
+        if mismatches:
+            raise GenerationError('%s: status replay differs at %s' % (self.name, mismatches[:3]))
+        differences = compare_frames(self.solver.frames, solver.frames)
+        if differences:
+            raise GenerationError('%s: frame replay differs at %s' % (self.name, differences[:3]))
+
+    def write(self, directory):
+        header = '// generated by %s, run %s\n' % (GENERATOR, self.name)
+        with open(os.path.join(directory, self.name + '.stim.hex'), 'w') as handle:
+            handle.write(header)
+            for op, argument, data in self.ops:
+                handle.write('%016x\n' % ((op << 60) | (argument << 32) | data))
+        with open(os.path.join(directory, self.name + '.frames.hex'), 'w') as handle:
+            handle.write(header)
+            for frame in self.solver.frames:
+                for value in frame:
+                    handle.write('%08x\n' % value)
+
+
+def chunks(payload, size=32):
+    return [(offset, payload[offset:offset + size]) for offset in range(0, len(payload), size)]
+
+
+def toggle(level, first, second=None):
+    """Edges that flip a switch at `first` and, if given, flip it back at `second`."""
+    items = [(1 - level, first)]
+    if second is not None:
+        items.append((level, second))
+    return items
+
+
+def switch_edges(plan):
+    items = [(switch, level, time) for switch, edges in plan.items() for level, time in edges]
+    items.sort(key=lambda item: (item[2], item[0]))
+    return items
+
+
+# Runs
+
+def image_packets(circuit):
+    """An image as 21 packets of 32 words, with the parameter packets spread among the matrix ones."""
+    matrix = [(TARGET_MATRIX, start, words) for start, words in chunks(circuit.payload(TARGET_MATRIX))]
+    payload = circuit.payload(TARGET_PARAMETERS)
+    parameters = [(TARGET_PARAMETERS, start, payload[start:start + 32]) for start in (0, 32, 54)]
+    packets = list(matrix)
+    for position, packet in zip((3, 10, 17), parameters):
+        packets.insert(position, packet)
+    return packets
+
+
+def run_workload():
+    s = Stimulus('workload', 101)
+    rng = s.rng
+    first = physical_circuit(rng)
+    second = perturbed(first, rng)
+    third = perturbed(second, rng)
+
+    # configure and start
+    s.full_load(first)
+    s.commit()
+    s.edges(pwm_edges(first.duty, rng))
+    s.marker()
+
+    # one packet of 32 words a step, and a commit once the second image is complete
+    packets = image_packets(second)
+    last = len(packets) - 1
+    packets += image_packets(third)[:3]
+    for i, (target, start, words) in enumerate(packets):
+        s.edges(pwm_edges(first.duty if i <= last else second.duty, rng))
+        if i % 2 == 1:
+            latest = MATRIX_LATEST_START if target == TARGET_MATRIX else PARAMETERS_LATEST_START
+            header = s.packet(target, start, words, gap=latest - s.timing.step_cycle() - 2)
+            if s.timing.step_cycle(header) != latest:
+                raise GenerationError('workload: header in cycle %d' % s.timing.step_cycle(header))
+        else:
+            s.packet(target, start, words)
+        if i == last:
+            s.commit()
+        s.marker()
+
+    spacing = s.summary()['marker_spacing']
+    if spacing != (200, 200):
+        raise GenerationError('workload: marker spacing %s' % (spacing,))
+    return s
+
+
+def run_switching():
+    s = Stimulus('switching', 102)
+    rng = s.rng
+    circuit = physical_circuit(rng)
+
+    # leg 0 conducts through whole steps, leg 1 falls and clamps, leg 2 rises with both switches off
+    circuit.slopes[0] = (fixed(2.0, 16, 21), fixed(-0.5, 16, 21), fixed(-3.0, 16, 21))
+    circuit.slopes[1] = (fixed(1.0, 16, 21), fixed(-0.8, 16, 21), fixed(-6.0, 16, 21))
+    circuit.slopes[2] = (fixed(0.75, 16, 21), fixed(-0.25, 16, 21), fixed(1.5, 16, 21))
+    s.full_load(circuit)
+    s.commit()
+
+    plans = [
+        # on at 0 and on at 1023, one edge each
+        {0: [(1, 0)], 2: [(1, 1023)], 4: [(1, 100)], 6: [(1, 1), (0, 1022)]},
+        # no edges: d = 1024 for switches 0, 2, 4 and 0 for the rest of legs 0 to 2
+        {6: [(1, 511), (0, 512)], 8: [(1, 300), (0, 700)], 9: [(1, 290), (0, 710)]},
+        # off at 0 and off at 1023
+        {0: [(0, 1023)], 2: [(0, 0)], 4: [(0, 0), (1, 1023)], 3: [(1, 0)]},
+        # equal times on both switches of a leg, and edges that keep the level
+        {4: [(1, 512), (0, 768)], 5: [(0, 512), (1, 768)], 3: [(1, 200)], 10: [(0, 100), (0, 900)]},
+        # four boundaries in every leg
+        {2 * k + side: [(1 - side, 100 + 60 * k + 20 * side), (side, 600 + 30 * k - 20 * side)]
+         for k in range(LEGS) for side in (0, 1)},
+        # both switches of a leg on together
+        {8: [(1, 200)], 9: [(0, 100), (1, 150)], 12: [(1, 0), (0, 1023)], 13: [(1, 0), (0, 1023)]},
+        # leg 1 off for the whole step, leg 2 off with a positive slope
+        {3: [(0, 50)], 0: [(0, 10), (1, 20)], 4: [(1, 1), (0, 2)]},
+        {},
+        {2: [(1, 900)], 3: [(0, 899)], 4: [(1, 300), (0, 301)], 5: [(1, 0)]},
+        {0: [(0, 0), (1, 1023)], 1: [(1, 0), (0, 1023)], 2: [(0, 1000)], 3: [(1, 1001)]},
+        {2 * k: [(1, 32 * k), (0, 32 * k + 512)] for k in range(LEGS)},
+        {2 * k + 1: [(1, 64 * k), (0, 1023 - 64 * k)] for k in range(LEGS)},
+    ]
+    for plan in plans:
+        s.edges(switch_edges(plan))
+        s.marker()
+    return s
+
+
+def run_early():
+    s = Stimulus('early', 103)
+    rng = s.rng
+    first = physical_circuit(rng)
+    second = physical_circuit(rng)
+    s.full_load(first)
+    s.commit()
+    s.edges(pwm_edges(first.duty, rng))
+    s.marker()
+
+    def held(what, cycle, expected):
+        if cycle != expected:
+            raise GenerationError('early: %s in cycle %d, not %d' % (what, cycle, expected))
+
+    # full load offered right after the sources, then edges and marker
+    s.full_load(second)
+    s.edges(pwm_edges(first.duty, rng))
+    s.marker()
+
+    # edges and marker offered right after the sources
+    for _ in range(2):
+        s.edges(pwm_edges(first.duty, rng))
+        held('first edge', s.timing.step_cycle(s.timing.acceptances[-32][0]), 40)
+        held('marker', s.marker() - s.timing.markers[-2], 200)
+
+    # marker offered right after the sources, no edges
+    held('marker', s.marker() - s.timing.markers[-2], 200)
+
+    # parameter packet offered early, edges, commit and marker
+    s.packet(TARGET_PARAMETERS, 64, perturbed(second, rng).payload(TARGET_PARAMETERS)[64:86])
+    s.edges(pwm_edges(second.duty, rng))
+    s.commit()
+    held('marker', s.marker() - s.timing.markers[-2], 200)
+
+    # idle block: complete image, edges, commit and marker back to back
+    s.idle(220)
+    s.full_load(perturbed(first, rng))
+    s.edges(pwm_edges(first.duty, rng))
+    commit = s.commit()
+    marker = s.marker()
+    if marker != commit + 1:
+        raise GenerationError('early: commit in %d, marker in %d' % (commit, marker))
+
+    # edges offered during the u_ts reads, matrix packet offered early
+    s.edges(pwm_edges(first.duty, rng))
+    s.packet(TARGET_MATRIX, 200, perturbed(first, rng).payload(TARGET_MATRIX)[200:232])
+    s.marker()
+    s.edges(pwm_edges(first.duty, rng))
+    s.marker()
+    return s
+
+
+def run_reset():
+    s = Stimulus('reset', 104)
+    rng = s.rng
+    circuits = [physical_circuit(rng) for _ in range(4)]
+    a, b, c, d = circuits
+
+    # two halves configured, then normal steps
+    s.full_load(a)
+    s.commit()
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+    s.full_load(b)
+    s.commit()
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+
+    # reset inside a marker packet, which also clears the status
+    s.send(0xF0000000)
+    s.status(flagged(1))
+    s.edges(pwm_edges(b.duty, rng))
+    s.send(marker_word())
+    for value in s.sources()[:3]:
+        s.send(value)
+    s.reset(wait=2, low=3)
+    s.marker()
+    s.status(CLEAN)
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.full_load(c)
+    s.commit()
+    s.marker()
+    s.edges(pwm_edges(c.duty, rng))
+    s.marker()
+
+    # reset inside a configuration packet
+    s.edges(pwm_edges(c.duty, rng))
+    s.send(config_word(TARGET_PARAMETERS, 0, 32))
+    for word in d.payload(TARGET_PARAMETERS)[:10]:
+        s.send(word)
+    s.reset(wait=1, low=2)
+    s.marker()
+    s.full_load(d)
+    s.commit()
+    s.edges(pwm_edges(d.duty, rng))
+    s.marker()
+    s.edges(pwm_edges(d.duty, rng))
+    s.marker()
+
+    # reset in mid-frame, twice
+    for cycle in (130, 146):
+        s.edges(pwm_edges(c.duty, rng))
+        s.marker()
+        s.reset(wait=s.wait_for(cycle), low=5)
+        s.marker()
+        s.marker()
+        s.full_load(a if cycle == 130 else d)
+        s.commit()
+        s.edges(pwm_edges(a.duty, rng))
+        s.marker()
+
+    # reset while edges arrive, then configure before the first step
+    s.edges(pwm_edges(d.duty, rng)[:12])
+    s.reset(wait=3, low=4)
+    s.full_load(b)
+    s.commit()
+    s.marker()
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+
+    # a commit that a reset cancels
+    s.full_load(c)
+    s.commit()
+    s.reset(wait=5, low=4)
+    s.marker()
+    s.marker()
+    return s
+
+
+def run_commit():
+    s = Stimulus('commit', 105)
+    rng = s.rng
+    a = physical_circuit(rng)
+    b = perturbed(a, rng, spread=0.3)
+    c = physical_circuit(rng)
+    d = physical_circuit(rng)
+
+    # branch 5 disabled in a and enabled in b, so its history must restart from zero
+    kind, sw, p, n, g = a.branches[5]
+    a.branches[5] = (0, sw, p, n, g)
+    b.branches[5] = (1, sw, p, n, g)
+
+    s.full_load(a)
+    s.commit()
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+
+    # load, commit and load within one step
+    s.full_load(b)
+    s.commit()
+    s.packet(TARGET_MATRIX, 0, c.payload(TARGET_MATRIX)[:32])
+    s.status(flagged(5))
+    s.packet(TARGET_PARAMETERS, 0, c.payload(TARGET_PARAMETERS)[:32])
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.status(flagged(5))
+    s.clear()
+    s.status(CLEAN)
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+
+    # partial load after two commits: half 1 still holds a
+    s.packet(TARGET_PARAMETERS, 64, d.payload(TARGET_PARAMETERS)[64:80])
+    s.packet(TARGET_MATRIX, 100, d.payload(TARGET_MATRIX)[100:132])
+    s.commit()
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+
+    # two commits swap once
+    s.full_load(b)
+    s.commit()
+    s.commit()
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.status(CLEAN)
+
+    # commit in the cycle before a marker of an idle block
+    s.idle(210)
+    s.full_load(c)
+    s.edges(pwm_edges(a.duty, rng))
+    commit = s.commit()
+    if s.marker() != commit + 1:
+        raise GenerationError('commit: commit and marker are not back to back')
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+
+    # commit accepted late in a running step
+    s.full_load(d)
+    s.edges(pwm_edges(a.duty, rng))
+    s.commit(gap=90)
+    s.marker()
+    s.marker()
+    return s
+
+
+def run_gap():
+    s = Stimulus('gap', 106)
+    rng = s.rng
+    circuit = physical_circuit(rng)
+    s.full_load(circuit)
+    s.commit()
+
+    patterns = [
+        ([0] * 8, False),
+        ([1, 2, 0, 3, 1, 0, 2, 1], False),
+        ([52, 0, 0, 0, 0, 0, 0, 0], False),
+        ([53, 0, 0, 0, 0, 0, 0, 0], True),
+        ([0] * 7 + [52], False),
+        ([0] * 7 + [53], True),
+        ([5, 5, 5, 5, 5, 5, 5, 5], False),
+        ([0, 0, 0, 20, 20, 20, 0, 0], True),
+        ([0, 0, 0, 0, 0, 150, 0, 0], True),
+        ([0] * 7 + [260], True),
+        ([0, 0, 40, 0, 0, 0, 0, 0], False),
+        ([0] * 8, False),
+    ]
+    for gaps, late in patterns:
+        s.edges(pwm_edges(circuit.duty, rng))
+        s.marker(gaps=gaps)
+        s.status(flagged(6) if late else CLEAN)
+        if late:
+            s.clear()
+            s.status(CLEAN)
+    return s
+
+
+def run_errors():
+    s = Stimulus('errors', 107)
+    rng = s.rng
+    a = physical_circuit(rng)
+    b = physical_circuit(rng)
+    s.full_load(a)
+    s.commit()
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+    s.status(CLEAN)
+
+    # unknown header kinds
+    s.send(0x00000000)
+    s.status(flagged(1))
+    for kind in range(6, 16):
+        s.send((kind << 28) | rng.getrandbits(28))
+    s.status(flagged(1))
+    s.clear()
+    s.status(CLEAN)
+    s.clear()
+    s.status(CLEAN)
+
+    # third edges and edges not later than the previous one
+    s.edges([(3, 1, 100), (3, 0, 200)])
+    s.send(edge_word(3, 1, 300))
+    s.status(flagged(2))
+    s.send(edge_word(5, 1, 400))
+    s.send(edge_word(5, 0, 400))
+    s.status(flagged(2))
+    s.clear()
+    s.send(edge_word(5, 1, 399))
+    s.status(flagged(3))
+    s.clear()
+    s.send(edge_word(7, 1, 0))
+    s.send(edge_word(7, 0, 0))
+    s.status(flagged(3))
+    s.clear()
+    s.send(edge_word(3, 1, 50))
+    s.status(flagged(2))
+    s.clear()
+    s.edges([item for item in pwm_edges(a.duty, rng) if item[0] not in (3, 5, 7)])
+    s.marker()
+    s.status(CLEAN)
+
+    # invalid configuration packets, whose payload holds header-like words
+    junk = [marker_word(), edge_word(1, 1, 5), commit_word(), config_word(0, 0, 1), 0xFFFFFFFF]
+    invalid = [
+        (config_word(2, 0, 3), 3),
+        (config_word(3, 10, 5), 5),
+        (config_word(0, 0, 0), 0),
+        (config_word(0, 0, 33), 33),
+        (config_word(0, 560, 17), 17),
+        (config_word(1, 80, 7), 7),
+        (config_word(1, 1000, 1), 1),
+    ]
+    for header, count in invalid:
+        s.send(header)
+        for i in range(count):
+            s.send(junk[i % len(junk)])
+        s.status(flagged(4))
+        s.clear()
+    s.status(CLEAN)
+
+    # valid packets at the ends of both ranges, then a commit and a packet after it
+    s.packet(TARGET_MATRIX, 544, b.payload(TARGET_MATRIX)[544:576])
+    s.packet(TARGET_PARAMETERS, 54, b.payload(TARGET_PARAMETERS)[54:86])
+    s.status(CLEAN)
+    s.edges(pwm_edges(a.duty, rng))
+    s.marker()
+    s.full_load(b)
+    s.commit()
+    s.packet(TARGET_PARAMETERS, 0, a.payload(TARGET_PARAMETERS)[:4])
+    s.status(flagged(5))
+    s.clear()
+    s.send(config_word(3, 0, 2))
+    s.send(0x12345678)
+    s.send(0x9ABCDEF0)
+    s.status(flagged(5))
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.status(flagged(5))
+    s.clear()
+    s.packet(TARGET_PARAMETERS, 0, b.payload(TARGET_PARAMETERS)[:4])
+    s.status(CLEAN)
+
+    # first error is kept
+    s.send(config_word(1, 85, 2))
+    s.send(0)
+    s.send(0)
+    s.send(0xF0000000)
+    s.edges([(9, 1, 10), (9, 1, 10)])
+    s.status(flagged(4))
+    s.clear()
+    s.edges([item for item in pwm_edges(b.duty, rng) if item[0] != 9])
+    s.marker(gaps=[60] + [0] * 7)
+    s.status(flagged(6))
+    s.send(0x70000000)
+    s.status(flagged(6))
+    s.clear()
+    s.status(CLEAN)
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.status(CLEAN)
+    return s
+
+
+def random_circuit(rng):
+    circuit = physical_circuit(rng, shunt=(0.4, 1.0))
+    for b in rng.sample(range(BRANCHES), 8):
+        kind = rng.randrange(4)
+        p = rng.randrange(32)
+        n = p if rng.random() < 0.3 else rng.randrange(32)
+        circuit.branches[b] = (kind, rng.randrange(SWITCHES), p, n, fixed(rng.gauss(0, 0.7), 14, 18))
+    for k in rng.sample(range(LEGS), 3):
+        circuit.legs[k] = (rng.randrange(32), rng.randrange(32))
+        circuit.slopes[k] = tuple(fixed(rng.gauss(0, 2.0), 16, 21) for _ in range(3))
+    circuit.sources = [rng.randrange(32) for _ in range(SOURCES)]
+    circuit.junk = {number: rng.getrandbits(64) for number in range(43)}
+    circuit.matrix_junk = [rng.getrandbits(14) for _ in range(576)]
+    return circuit
+
+
+def random_edges(rng, levels):
+    items = []
+    for switch in range(SWITCHES):
+        count = rng.choice([0, 1, 2, 2, 2, 3])
+        times = sorted(rng.sample(range(1024), count))
+        level = levels[switch]
+        for time in times:
+            if rng.random() < 0.8:
+                level = 1 - level
+            items.append((switch, level, time))
+        if count and rng.random() < 0.1:
+            items.append((switch, 1 - level, times[-1]))
+    rng.shuffle(items)
+    return items
+
+
+def run_random():
+    s = Stimulus('random', 108)
+    rng = s.rng
+    pool = [random_circuit(rng) for _ in range(3)]
+    s.full_load(pool[0])
+    s.commit()
+    s.marker()
+    for number in range(20):
+        s.edges(random_edges(rng, s.solver.levels), gap=rng.choice([0, 0, 1, 3]))
+
+        # partial packets between commits, a complete image before each commit
+        if rng.random() < 0.5:
+            target = rng.choice([TARGET_MATRIX, TARGET_PARAMETERS])
+            limit = 576 if target == TARGET_MATRIX else 86
+            count = rng.randint(1, 32)
+            start = rng.randrange(limit - count + 1)
+            image = rng.choice(pool).payload(target)
+            s.packet(target, start, image[start:start + count], gap=rng.choice([0, 5, 40]))
+        if number in (5, 14):
+            s.full_load(rng.choice(pool))
+            s.commit()
+
+        gaps = [rng.choice([0, 0, 0, 1, 2, 7]) for _ in range(SOURCES)]
+        if number == 12:
+            gaps[rng.randrange(SOURCES)] = 55
+        values = [wrap(rng.getrandbits(32), 32) >> rng.randrange(8, 14) for _ in range(SOURCES)]
+        s.marker(values, gaps)
+        if number % 4 == 3:
+            s.status(s.solver.status())
+            if rng.random() < 0.7:
+                s.clear()
+                s.status(CLEAN)
+        if number == 10:
+            s.reset(wait=rng.randrange(20, 200), low=rng.randrange(1, 6))
+            s.full_load(pool[2])
+            s.commit()
+            s.marker()
+    s.status(s.solver.status())
+    return s
+
+
+def saturation_circuit(second=False):
+    circuit = Circuit()
+    top = COEFFICIENT_MAX
+    bottom = COEFFICIENT_MIN
+    half = 1 << 13
+
+    # rows 0 and 1 reach both ends of the result, the others pass o(r) and an eighth of o(r + 1)
+    circuit.matrix[0] = [top] * NODES
+    circuit.matrix[1] = [bottom] * NODES
+    for r in range(2, NODES):
+        circuit.matrix[r][r] = 1 << 14
+        circuit.matrix[r][(r + 1) % NODES] = 8
+
+    # branches between nodes 1 and 2 clip, odd multiples of 2^13 in g give history ties
+    branches = [
+        (1, 0, 1, 2, top),
+        (2, 0, 1, 2, bottom),
+        (3, 4, 3, 4, half),
+        (3, 5, 5, 6, 3 * half),
+        (1, 0, 7, 8, 5 * half),
+        (2, 0, 9, 10, -3 * half),
+        (3, 6, 11, 3, 7 * half),
+        (2, 0, 1, 2, bottom),
+        (1, 0, 1, 2, top),
+        (1, 0, 2, 1, half),
+        (3, 2, 13, 29, half),
+        (1, 0, 16, 17, (1 << 14) + 1),
+        (0, 3, 20, 21, 9 * half),
+        (0, 0, 22, 0, top),
+    ]
+    if second:
+        branches[7] = (2, 0, 14, 0, bottom)
+        branches[8] = (1, 0, 14, 14, top)
+    circuit.branches[:len(branches)] = branches
+
+    # leg 0 rises at the largest slope, leg 1 has odd slopes, leg 3 rises while off
+    circuit.slopes[0] = (SLOPE_MAX, SLOPE_MAX, SLOPE_MAX)
+    circuit.slopes[1] = ((1 << 19) + 1, -(1 << 19) - 1, (1 << 18) + 1)
+    circuit.slopes[2] = (1 << 15, -(1 << 17), -(1 << 16))
+    circuit.slopes[3] = (1 << 16, -(1 << 15), 1 << 17)
+    circuit.legs[:4] = [(0, 12), (0, 16), (17, 18), (2, 19)]
+    circuit.sources = [1, 2, 14 if second else 2, 3, 5, 7, 12, 16]
+    return circuit
+
+
+def saturation_edges(levels):
+    plan = {}
+    if not levels[0]:
+        plan[0] = [(1, 0)]
+    plan[2] = toggle(levels[2], 96, 256)
+    plan[3] = toggle(levels[3], 480, 704)
+    plan[4] = toggle(levels[4], 128, 384)
+    plan[5] = [(1, 256)] if not levels[5] else [(0, 768)]
+    plan[6] = toggle(levels[6], 200, 712)
+    return switch_edges(plan)
+
+
+GOALS = ['tie+', 'tie-', 'edge', 'cancel', 'max', 'min', 'zero', 'wide', 'operand end']
+
+
+def goal_source(goal, before, rng):
+    """Source value that takes its node's sum to a chosen kind of value."""
+    if goal == 'max':
+        return WORD_MAX
+    if goal == 'min':
+        return WORD_MIN
+    if goal == 'zero':
+        return 0
+    if goal == 'wide':
+        return rng.randint(-60 * CURRENT_ONE, 60 * CURRENT_ONE)
+    sign = rng.choice([1, -1])
+    if goal == 'tie+':
+        target = rng.randint(0, 40) * 1024 + 512
+    elif goal == 'tie-':
+        target = -(rng.randint(0, 40) * 1024 + 512)
+    elif goal == 'edge':
+        target = sign * (rng.randint(0, 40) * 1024 + 512 + rng.choice([1, -1]))
+    elif goal == 'operand end':
+        target = sign * (131071 * 1024 + 512 + rng.choice([0, -1]))
+    else:
+        target = rng.randint(-8 * CURRENT_ONE, 8 * CURRENT_ONE)
+    return max(WORD_MIN, min(WORD_MAX, target - before))
+
+
+def source_candidate(s, nodes, rng, goals):
+    probe = s.solver.fork()
+    probe.accept(marker_word())
+    for _ in range(SOURCES):
+        probe.accept(0)
+    running = list(probe.records[-1].acc_before_sources)
+    values = []
+    for node, goal in zip(nodes, goals):
+        if 1 <= node <= NODES:
+            value = goal_source(goal, running[node - 1], rng)
+            running[node - 1] = max(WORD_MIN, min(WORD_MAX, running[node - 1] + value))
+        else:
+            value = goal_source('wide', 0, rng)
+        values.append(value)
+    return values
+
+
+def score_candidate(s, values):
+    reference = s.solver.fork()
+    words = [marker_word()] + [v & MASK32 for v in values]
+    for word in words:
+        reference.accept(word)
+    hits = 0
+    apart = 0
+    for follower in s.followers.values():
+        probe = follower.fork()
+        try:
+            for word in words:
+                probe.accept(word)
+        except UnknownRead:
+            hits += 1
+            continue
+        if probe.frames != reference.frames:
+            hits += 1
+        elif probe.history != reference.history or probe.currents != reference.currents:
+            apart += 1
+    return 100 * hits + apart
+
+
+def searched_step(s, nodes, tries):
+    rng = s.rng
+    s.edges(saturation_edges(s.solver.levels))
+    best = None
+    for _ in range(tries):
+        goals = [rng.choice(GOALS) for _ in range(SOURCES)]
+        values = source_candidate(s, nodes, rng, goals)
+        score = score_candidate(s, values)
+        if best is None or score > best[0]:
+            best = (score, values)
+    s.marker(best[1])
+
+
+def run_saturation():
+    from variants import LegsBeforeBranches, NoSkipOfEqualNodes, SourcesFirst, all_variants
+
+    s = Stimulus('saturation', 109)
+    first = saturation_circuit()
+    second = saturation_circuit(second=True)
+    variants = {name: variant for name, variant in all_variants().items()
+                if ' tie' in name or name.startswith('sat ')}
+    variants['no skip of p == n'] = NoSkipOfEqualNodes
+    variants['legs before branches'] = LegsBeforeBranches
+    variants['sources first'] = SourcesFirst
+    s.follow(variants)
+
+    # first image
+    s.full_load(first)
+    s.commit()
+    for _ in range(10):
+        searched_step(s, first.sources, tries=24)
+
+    # second image: branch 8 keeps its history with p equal to n
+    s.full_load(second)
+    s.commit()
+    for _ in range(8):
+        searched_step(s, second.sources, tries=24)
+
+    # run until the leg 0 current has clipped for two steps
+    clipped = 0
+    while clipped < 2:
+        searched_step(s, second.sources, tries=2)
+        if s.solver.currents[0] == WORD_MAX:
+            clipped += 1
+    if s.followers:
+        raise GenerationError('saturation: frames never show %s' % ', '.join(sorted(s.followers)))
+    return s
+
+
+RUNS = {
+    'workload': run_workload,
+    'switching': run_switching,
+    'early': run_early,
+    'reset': run_reset,
+    'commit': run_commit,
+    'gap': run_gap,
+    'errors': run_errors,
+    'saturation': run_saturation,
+    'random': run_random,
+}
+
+
+README = """.. generated by model/gen_cases.py
+
+Test vectors
+============
+
+Every run of the testbench reads two files from this folder: ``NAME.stim.hex``, the stimulus
+entries, and ``NAME.frames.hex``, the 24 frame words that the reference model computed for each
+marker. The formats are given in ``doc/verification.rst``. Both files are written by
+``model/gen_cases.py`` from fixed seeds, so you get the same files every time, and you must not
+edit them by hand. The first line of each file is a ``//`` comment, which ``$readmemh`` skips.
+
+To regenerate the files and check them against the model, run these commands from the project's
+root::
+
+    python3 model/gen_cases.py
+    python3 model/check_cases.py --variants
+    python3 -m unittest discover -s tests/model -v
+
+The table lists what each run holds. The cycle count is predicted from the w_ready rules of the
+interface by ``model/link_timing.py``, so it is an estimate and not a simulation result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Markers
+     - Entries
+     - Frames not zero
+     - Error codes in status checks
+     - Resets
+     - Cycles (predicted)
+%s
+A marker whose packet a reset cuts has a frame of zeros in the frame file, because its frame is
+never sent. A frame that a reset cuts while it is being sent is compared only for the words sent
+before the reset.
+"""
+
+
+def readme_rows(table):
+    rows = []
+    for name, figures in table:
+        codes = ', '.join(str(code) for code in figures['codes']) or 'none'
+        cells = [name, figures['markers'], figures['entries'], figures['nonzero_frames'], codes,
+                 figures['resets'], figures['cycles']]
+        rows.append('   * - %s\n' % cells[0] + ''.join('     - %s\n' % cell for cell in cells[1:]))
+    return ''.join(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the vector files of every run.')
+    parser.add_argument('--out', default=CASES, help='folder for the .stim.hex and .frames.hex files')
+    parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
+    args = parser.parse_args()
+    names = args.runs or list(RUNS)
+    os.makedirs(args.out, exist_ok=True)
+    table = []
+    for name in names:
+        stimulus = RUNS[name]()
+        stimulus.end()
+        stimulus.verify()
+        stimulus.write(args.out)
+        figures = stimulus.summary()
+        print('%-10s markers %3d  entries %5d  cycles %6d  nonzero frames %3d  saturated words %4d  '
+              'status checks %2d codes %s  resets %d' % (
+                  name, figures['markers'], figures['entries'], figures['cycles'],
+                  figures['nonzero_frames'], figures['saturated_words'], figures['status_checks'],
+                  figures['codes'] or '-', figures['resets']), flush=True)
+        if stimulus.detected:
+            print('%-10s %d targeted model variants change a frame, the last at marker %d' % (
+                name, len(stimulus.detected), max(stimulus.detected.values())), flush=True)
+        table.append((name, figures))
+    if not args.runs:
+        with open(os.path.join(args.out, 'README.rst'), 'w') as handle:
+            handle.write(README % readme_rows(table))
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,135 @@
+# West link acceptance timing
+
+from sws_model import (KIND_COMMIT, KIND_CONFIG, KIND_EDGE, KIND_MARKER, SOURCES,
+                       TARGET_MATRIX, TARGET_PARAMETERS, field, packet_valid)
+
+STEP_CYCLES = 200
+LAST_READ_OF_EDGES = 40
+
+
+def window(*ranges):
+    cycles = set()
+    for first, last in ranges:
+        cycles.update(range(first, last + 1))
+    return frozenset(cycles)
+
+
+FREE_WRITE = {
+    TARGET_MATRIX: window((0, 63), (136, 199)),
+    TARGET_PARAMETERS: window((0, 0), (41, 43), (60, 137), (170, 199)),
+}
+
+
+class LinkTiming:
+    """Cycle of every accepted word, from the w_ready rules of the interface."""
+
+    def __init__(self):
+        self.now = 0
+        self.acceptances = []
+        self.markers = []
+        self.resets = []
+        self.clear()
+
+    def clear(self):
+        self.marker = None
+        self.body = None
+        self.commit_pending = False
+        self.ready = True
+
+    def relative(self, t):
+        if self.marker is None:
+            return None
+        return t - self.marker
+
+    def running(self, t):
+        c = self.relative(t)
+        return c is not None and c < STEP_CYCLES
+
+    def free(self, target, t):
+        c = self.relative(t)
+        if c is None or c >= STEP_CYCLES:
+            return True
+        return c in FREE_WRITE[target]
+
+    def slot(self, word, t):
+        kind = word >> 28
+        c = self.relative(t)
+        if kind == KIND_MARKER:
+            return not self.running(t)
+        if kind == KIND_EDGE:
+            return not 1 <= c + 1 <= LAST_READ_OF_EDGES
+        return True
+
+    def take(self, word, t):
+        if self.body is not None:
+            self.body[-1] -= 1
+            if self.body[-1] == 0:
+                self.body = None
+            return
+        kind = word >> 28
+        if kind == KIND_MARKER:
+            self.marker = t
+            self.markers.append(t)
+            self.commit_pending = False
+            self.body = ['marker', SOURCES]
+        elif kind == KIND_CONFIG:
+            target = field(word, 26, 2)
+            count = field(word, 0, 6)
+            valid = not self.commit_pending and packet_valid(target, field(word, 16, 10), count)
+            if count:
+                self.body = ['config', target, valid, count]
+        elif kind == KIND_COMMIT:
+            self.commit_pending = True
+
+    def decide(self, t, word, ready, accepted):
+        following = t + 1
+        if self.body is not None:
+            if self.body[0] == 'marker':
+                return True
+            _, target, valid, _ = self.body
+            return not valid or self.free(target, following + 1)
+        if not self.running(following):
+            return True
+        if accepted:
+            return False
+        if not ready and word is not None:
+            return self.slot(word, following)
+        return False
+
+    def cycle(self, word):
+        t = self.now
+        ready = self.ready
+        accepted = ready and word is not None
+        if accepted:
+            self.take(word, t)
+            self.acceptances.append((t, word))
+        self.ready = self.decide(t, word, ready, accepted)
+        self.now += 1
+        return accepted
+
+    # Stimulus operations
+
+    def send(self, word, gap=0, limit=100000):
+        for _ in range(gap):
+            self.cycle(None)
+        for _ in range(limit):
+            if self.cycle(word):
+                return self.now - 1
+        raise RuntimeError('word %08x not accepted within %d cycles' % (word, limit))
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.cycle(None)
+
+    def reset(self, wait, low):
+        self.idle(wait)
+        start = self.now
+        self.now += low
+        self.resets.append((start, self.now))
+        self.clear()
+
+    def step_cycle(self, t=None):
+        """Cycle t (default: the last acceptance) counted from the last marker."""
+        if t is None:
+            t = self.acceptances[-1][0]
+        return self.relative(t)

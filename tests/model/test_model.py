@@ -1,0 +1,419 @@
+# Reference model unit tests
+
+import os
+import random
+import sys
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+from circuits import Circuit, physical_circuit
+from link_timing import LinkTiming
+from sws_model import (HALF_WORDS, STEP_UNITS, TARGET_MATRIX, TARGET_PARAMETERS, Solver, UnknownRead,
+                       clear_word, commit_word, config_word, edge_word, marker_word, rnd, sat, wrap)
+from variants import MergeLowSideFirst
+
+ONE = 1 << 20
+
+
+def load(solver, circuit):
+    for target in (TARGET_MATRIX, TARGET_PARAMETERS):
+        payload = circuit.payload(target)
+        for start in range(0, len(payload), 32):
+            words = payload[start:start + 32]
+            solver.accept(config_word(target, start, len(words)))
+            for word in words:
+                solver.accept(word)
+
+
+def step(solver, sources=None, edges=(), gaps=None):
+    for switch, level, time in edges:
+        solver.accept(edge_word(switch, level, time))
+    solver.accept(marker_word())
+    for value, gap in zip(sources or [0] * 8, gaps or [0] * 8):
+        solver.accept(value & 0xFFFFFFFF, gap)
+    return solver.records[-1]
+
+
+def leg_circuit(slopes, nodes=(0, 1)):
+    circuit = Circuit()
+    circuit.slopes[0] = slopes
+    circuit.legs[0] = nodes
+    circuit.matrix[0][0] = 1 << 14
+    return circuit
+
+
+def configured(circuit):
+    solver = Solver()
+    load(solver, circuit)
+    solver.accept(commit_word())
+    return solver
+
+
+class Rounding(unittest.TestCase):
+    def test_ties_away_from_zero(self):
+        self.assertEqual(rnd(32, 6), 1)
+        self.assertEqual(rnd(-32, 6), -1)
+        self.assertEqual(rnd(96, 6), 2)
+        self.assertEqual(rnd(-96, 6), -2)
+        self.assertEqual(rnd(512, 10), 1)
+        self.assertEqual(rnd(-512, 10), -1)
+        self.assertEqual(rnd(8, 4), 1)
+        self.assertEqual(rnd(-8, 4), -1)
+        self.assertEqual(rnd(8192, 14), 1)
+        self.assertEqual(rnd(-8192, 14), -1)
+
+    def test_not_ties(self):
+        self.assertEqual(rnd(31, 6), 0)
+        self.assertEqual(rnd(-31, 6), 0)
+        self.assertEqual(rnd(33, 6), 1)
+        self.assertEqual(rnd(-33, 6), -1)
+        self.assertEqual(rnd(0, 10), 0)
+
+    def test_hardware_form(self):
+        generator = random.Random(1)
+        values = [generator.randint(-(1 << 47), 1 << 47) for _ in range(20000)]
+        values += [k * 512 for k in range(-50, 51)]
+        for k in (4, 6, 10, 14):
+            for x in values:
+                self.assertEqual(rnd(x, k), (x + (1 << (k - 1)) - (x < 0)) >> k, (x, k))
+
+
+class Saturation(unittest.TestCase):
+    def test_both_ends(self):
+        self.assertEqual(sat(1 << 31, 32), (1 << 31) - 1)
+        self.assertEqual(sat(-(1 << 31) - 1, 32), -(1 << 31))
+        self.assertEqual(sat((1 << 31) - 1, 32), (1 << 31) - 1)
+        self.assertEqual(sat(-(1 << 31), 32), -(1 << 31))
+        self.assertEqual(sat(1 << 40, 18), (1 << 17) - 1)
+        self.assertEqual(sat(-(1 << 40), 18), -(1 << 17))
+        self.assertEqual(sat(-5, 18), -5)
+
+    def test_wrap(self):
+        self.assertEqual(wrap(1 << 31, 32), -(1 << 31))
+        self.assertEqual(wrap(0x3FFFF, 18), -1)
+
+    def test_negated_minimum_clips(self):
+        solver = Solver()
+        self.assertEqual(solver.weight(2, -(1 << 31), 0), (1 << 31) - 1)
+        self.assertEqual(solver.events[('negate', 'high')], 1)
+
+    def test_weight_stays_between_on_and_off(self):
+        # the last sat32 of the weighting never clips, because rnd keeps integer bounds
+        generator = random.Random(2)
+        solver = Solver()
+        ends = [-(1 << 31), (1 << 31) - 1, -(1 << 31) + 1, 0, 1, -1]
+        for _ in range(20000):
+            history = generator.choice(ends + [generator.randint(-(1 << 31), (1 << 31) - 1)])
+            solver.weight(3, history, generator.randint(0, STEP_UNITS))
+        self.assertEqual(solver.events[('weight', 'high')] + solver.events[('weight', 'low')], 0)
+
+
+class OnTime(unittest.TestCase):
+    def test_formulas(self):
+        solver = Solver()
+        self.assertEqual(solver.ontime(0, []), 0)
+        self.assertEqual(solver.ontime(1, []), 1024)
+        self.assertEqual(solver.ontime(0, [(0, 1)]), 1024)
+        self.assertEqual(solver.ontime(0, [(1023, 1)]), 1)
+        self.assertEqual(solver.ontime(1, [(1023, 0)]), 1023)
+        self.assertEqual(solver.ontime(1, [(0, 0)]), 0)
+        self.assertEqual(solver.ontime(0, [(0, 1), (1023, 0)]), 1023)
+        self.assertEqual(solver.ontime(1, [(100, 0), (300, 1)]), 100 + 724)
+        self.assertEqual(solver.ontime(1, [(100, 1), (300, 1)]), 1024)
+
+    def test_levels_carry_to_the_next_step(self):
+        solver = Solver()
+        first = step(solver, edges=[(3, 1, 200)])
+        second = step(solver)
+        third = step(solver, edges=[(3, 0, 0)])
+        self.assertEqual(first.ontime[3], 824)
+        self.assertEqual(second.ontime[3], 1024)
+        self.assertEqual(third.ontime[3], 0)
+
+
+class SegmentLoop(unittest.TestCase):
+    def test_rise_at_full_on(self):
+        solver = configured(leg_circuit((1 << 16, 0, 0)))
+        record = step(solver, edges=[(0, 1, 0)])
+        self.assertEqual(record.currents[0], ONE)
+        self.assertEqual([segment[0] for segment in record.increments[0]], [0, 1024, 0, 0, 0])
+
+    def test_clamp_at_zero(self):
+        solver = configured(leg_circuit((1 << 16, 0, -(4 << 16))))
+        step(solver, edges=[(0, 1, 0), (0, 0, 512), (1, 1, 512)])
+        self.assertEqual(solver.currents[0], ONE // 2)
+        self.assertEqual(solver.conduct[0], 1)
+        record = step(solver, edges=[(1, 0, 0)])
+        self.assertEqual(record.currents[0], 0)
+        self.assertEqual(record.conduct[0], 0)
+        segments = record.increments[0]
+        self.assertEqual(segments[0][0], 0)
+        self.assertEqual(segments[1][3], -(4 << 20))
+        self.assertEqual(segments[1][4], 0)
+
+    def test_conduction_bit_selects_increment(self):
+        # with both switches off a leg that does not conduct gets inc_n = 0, even for a rising slope
+        solver = configured(leg_circuit((0, 0, 1 << 16)))
+        record = step(solver)
+        self.assertEqual(record.currents[0], 0)
+        solver = configured(leg_circuit((1 << 16, 0, 1 << 16)))
+        step(solver, edges=[(0, 1, 0), (0, 0, 512)])
+        self.assertEqual(solver.currents[0], ONE)
+        record = step(solver)
+        self.assertEqual(record.currents[0], 2 * ONE)
+
+    def test_increment_ties(self):
+        slope = (1 << 19) + 1
+        solver = configured(leg_circuit((slope, -slope, 0)))
+        record = step(solver, edges=[(0, 1, 32), (0, 0, 64), (1, 1, 96), (1, 0, 128)])
+        self.assertEqual([segment[0] for segment in record.increments[0]], [32, 32, 32, 32, 896])
+        increments = [segment[3] for segment in record.increments[0]]
+        self.assertEqual(increments[1], (slope * 32 + 32) >> 6)
+        self.assertEqual(increments[3], -((slope * 32 + 32) >> 6))
+        self.assertEqual(solver.events[('increment', 'tie+')], 1)
+        self.assertEqual(solver.events[('increment', 'tie-')], 1)
+        solver = Solver()
+        self.assertEqual(solver.increments(1, 0, 32, (slope, 0, 0)), ((slope * 32 + 32) >> 6,) * 2)
+        self.assertEqual(solver.increments(0, 1, 32, (0, -slope, 0)), (-((slope * 32 + 32) >> 6),) * 2)
+        self.assertEqual(solver.events[('increment', 'tie+')], 1)
+        self.assertEqual(solver.events[('increment', 'tie-')], 1)
+
+    def test_loop_clips_at_the_top(self):
+        solver = Solver()
+        self.assertEqual(solver.loop((1 << 31) - 10, 1, 100, 100), ((1 << 31) - 1, 1))
+        self.assertEqual(solver.events[('loop', 'high')], 1)
+
+    def test_merge_puts_high_side_first(self):
+        solver = Solver()
+        merged = solver.merge([(300, 1)], [(300, 0), (500, 1)])
+        self.assertEqual(merged, [(300, 0, 1), (300, 1, 0), (500, 1, 1)])
+        merged = MergeLowSideFirst().merge([(300, 1)], [(300, 0), (500, 1)])
+        self.assertEqual(merged[0][1], 1)
+
+    def test_merge_order_is_not_seen_at_the_ports(self):
+        # the segment between two equal times lasts 0, so its increment is 0 in either order
+        circuit = leg_circuit((3 << 16, -(1 << 16), 1 << 15))
+        edges = [(0, 1, 300), (1, 1, 300), (0, 0, 700), (1, 0, 700)]
+        reference = configured(circuit)
+        variant = MergeLowSideFirst()
+        load(variant, circuit)
+        variant.accept(commit_word())
+        for _ in range(3):
+            a = step(reference, edges=edges[:2])
+            b = step(variant, edges=edges[:2])
+            self.assertEqual(a.currents, b.currents)
+            self.assertNotEqual([s[1:3] for s in a.increments[0]], [s[1:3] for s in b.increments[0]])
+            step(reference, edges=edges[2:])
+            step(variant, edges=edges[2:])
+
+    def test_padding_to_five_segments(self):
+        solver = configured(leg_circuit((1 << 16, 0, 0)))
+        record = step(solver, edges=[(0, 1, 1023)])
+        self.assertEqual([segment[0] for segment in record.increments[0]], [1023, 1, 0, 0, 0])
+        record = step(solver, edges=[(0, 0, 10), (0, 1, 20), (1, 1, 30), (1, 0, 40)])
+        self.assertEqual([segment[0] for segment in record.increments[0]], [10, 10, 10, 10, 984])
+
+
+class Injection(unittest.TestCase):
+    def test_equal_nodes_are_skipped_under_saturation(self):
+        solver = Solver()
+        acc = [0] * 24
+        acc[4] = (1 << 31) - 1
+        solver.add_term(acc, -5, 5, 5)
+        self.assertEqual(acc[4], (1 << 31) - 1)
+        solver.add_term(acc, -5, 5, 6)
+        self.assertEqual(acc[4], (1 << 31) - 1)
+        self.assertEqual(acc[5], -5)
+
+    def test_ground_nodes(self):
+        solver = Solver()
+        acc = [0] * 24
+        solver.add_term(acc, 7, 25, 24)
+        solver.add_term(acc, 7, 0, 31)
+        self.assertEqual(acc[23], 7)
+        self.assertEqual(sum(acc), 7)
+
+    def test_operand_rounding(self):
+        circuit = Circuit()
+        circuit.sources = [1, 2, 3, 4, 0, 0, 0, 0]
+        for r in range(4):
+            circuit.matrix[r][r] = 1 << 14
+        solver = configured(circuit)
+        record = step(solver, sources=[512, -512, 511, (1 << 31) - 1, 0, 0, 0, 0])
+        self.assertEqual(record.operands[:4], [1, -1, 0, (1 << 17) - 1])
+        self.assertEqual(record.voltages[:4], [1024, -1024, 0, ((1 << 17) - 1) * 1024])
+
+
+class Receiver(unittest.TestCase):
+    def test_error_codes_and_clear(self):
+        solver = Solver()
+        solver.accept(0x60000000)
+        self.assertEqual(solver.status(), 0x11)
+        solver.accept(edge_word(1, 1, 5))
+        solver.accept(edge_word(1, 0, 5))
+        self.assertEqual(solver.status(), 0x11)
+        solver.accept(clear_word())
+        self.assertEqual(solver.status(), 0)
+        solver.accept(edge_word(1, 0, 4))
+        self.assertEqual(solver.status(), 0x13)
+        solver.accept(clear_word())
+        solver.accept(edge_word(1, 0, 6))
+        solver.accept(edge_word(1, 1, 7))
+        self.assertEqual(solver.status(), 0x12)
+        self.assertEqual(solver.edges[1], [(5, 1), (6, 0)])
+
+    def test_third_edge_wins_over_order(self):
+        solver = Solver()
+        for time in (10, 20, 5):
+            solver.accept(edge_word(2, 1, time))
+        self.assertEqual(solver.status(), 0x12)
+
+    def test_invalid_packets_take_their_payload(self):
+        for header, count in ((config_word(2, 0, 3), 3), (config_word(0, 570, 7), 7), (config_word(1, 0, 33), 33)):
+            solver = Solver()
+            solver.accept(header)
+            self.assertEqual(solver.status(), 0x14)
+            for _ in range(count):
+                solver.accept(marker_word())
+            self.assertIsNone(solver.body)
+            self.assertEqual(solver.frames, [])
+        solver = Solver()
+        solver.accept(config_word(0, 0, 0))
+        self.assertEqual(solver.status(), 0x14)
+        self.assertIsNone(solver.body)
+
+    def test_packet_after_commit(self):
+        solver = Solver()
+        solver.accept(commit_word())
+        solver.accept(config_word(3, 0, 1))
+        self.assertEqual(solver.status(), 0x15)
+        solver.accept(0x12345678)
+        self.assertEqual(solver.parameters.known[HALF_WORDS], 0)
+
+    def test_late_sources(self):
+        solver = Solver()
+        step(solver, gaps=[52] + [0] * 7)
+        self.assertEqual(solver.status(), 0)
+        record = step(solver, gaps=[53] + [0] * 7)
+        self.assertEqual(solver.status(), 0x16)
+        self.assertEqual(record.late, [True] * 8)
+        record = step(solver, gaps=[0] * 7 + [53])
+        self.assertEqual(record.late, [False] * 7 + [True])
+
+    def test_late_source_is_zero(self):
+        circuit = Circuit()
+        circuit.sources = [1] * 8
+        circuit.matrix[0][0] = 1 << 14
+        solver = configured(circuit)
+        record = step(solver, sources=[ONE] * 8, gaps=[0] * 7 + [53])
+        self.assertEqual(record.acc[0], 7 * ONE)
+
+
+class Configuration(unittest.TestCase):
+    def test_memory_layout(self):
+        solver = Solver()
+        solver.accept(config_word(TARGET_MATRIX, 24 * 13 + 5, 1))
+        solver.accept(0xFFFC0000 | 0x2ABCD)
+        word = solver.matrix.words[HALF_WORDS + 24 * 1 + 5]
+        self.assertEqual(word, 0x2ABCD << (18 * 5))
+        solver.accept(config_word(TARGET_PARAMETERS, 2 * 40 + 1, 1))
+        solver.accept(0xDEADBEEF)
+        self.assertEqual(solver.parameters.words[HALF_WORDS + 40], 0xDEADBEEF << 32)
+
+    def test_swap_and_image_from_two_commits_back(self):
+        generator = random.Random(3)
+        first, second = physical_circuit(generator), physical_circuit(generator)
+        solver = configured(first)
+        one = step(solver, sources=[ONE] * 8)
+        load(solver, second)
+        solver.accept(commit_word())
+        two = step(solver, sources=[ONE] * 8)
+        self.assertNotEqual(one.voltages, two.voltages)
+        self.assertEqual(solver.active, 0)
+
+        # two commits swap once, back to the first image
+        solver.accept(commit_word())
+        solver.accept(commit_word())
+        solver.history = [0] * 32
+        three = step(solver, sources=[ONE] * 8)
+        self.assertTrue(three.swapped)
+        self.assertEqual(solver.active, 1)
+        self.assertEqual(three.voltages, one.voltages)
+
+        # a partial load changes only the words it writes
+        matrix = [list(row) for row in second.matrix]
+        matrix[0][0] += 1000
+        solver.accept(config_word(TARGET_MATRIX, 0, 1))
+        solver.accept(matrix[0][0] & 0x3FFFF)
+        solver.accept(commit_word())
+        four = step(solver, sources=[ONE] * 8)
+        self.assertEqual(solver.active, 0)
+        expected = [sat(rnd(sum(m * o for m, o in zip(row, four.operands)), 4), 32) for row in matrix]
+        self.assertEqual(four.voltages, expected)
+
+    def test_unwritten_half_is_caught(self):
+        solver = configured(physical_circuit(random.Random(4)))
+        step(solver)
+        solver.accept(commit_word())
+        with self.assertRaises(UnknownRead):
+            step(solver)
+
+    def test_zero_frames_until_commit(self):
+        solver = Solver()
+        load(solver, physical_circuit(random.Random(5)))
+        record = step(solver, sources=[ONE] * 8)
+        self.assertFalse(any(solver.frames[-1]))
+        self.assertFalse(record.configured)
+        solver.accept(commit_word())
+        step(solver, sources=[ONE] * 8)
+        self.assertTrue(any(solver.frames[-1]))
+
+    def test_reset_cuts_a_marker_packet(self):
+        solver = configured(physical_circuit(random.Random(6)))
+        step(solver, sources=[ONE] * 8)
+        solver.accept(marker_word())
+        solver.accept(ONE)
+        solver.reset()
+        self.assertEqual(solver.frames[-1], [0] * 24)
+        self.assertEqual(len(solver.frames), 2)
+        step(solver, sources=[ONE] * 8)
+        self.assertFalse(any(solver.frames[-1]))
+        self.assertEqual(solver.active, 0)
+
+
+class Properties(unittest.TestCase):
+    def test_conduction_bit_follows_current(self):
+        generator = random.Random(7)
+        solver = Solver()
+        for _ in range(20000):
+            current = generator.choice([0, generator.randint(0, 1 << 31)])
+            conduct = int(current > 0)
+            inc_c, inc_n = generator.randint(-(1 << 24), 1 << 24), generator.choice([0, generator.randint(-(1 << 24), 1 << 24)])
+            current, conduct = solver.loop(min(current, (1 << 31) - 1), conduct, inc_c, inc_n)
+            self.assertEqual(conduct, int(current > 0))
+
+
+class LinkTimingRules(unittest.TestCase):
+    def test_latest_start(self):
+        for target, latest in ((TARGET_MATRIX, 167), (TARGET_PARAMETERS, 135)):
+            timing = LinkTiming()
+            timing.send(marker_word())
+            for _ in range(8):
+                timing.send(0)
+            first_edge = timing.send(edge_word(0, 1, 5))
+            self.assertEqual(first_edge, 40)
+            for switch in range(1, 32):
+                last_edge = timing.send(edge_word(switch % 16, 1, 5))
+            self.assertEqual(last_edge, 102)
+            header = timing.send(config_word(target, 0, 32), gap=latest - 104)
+            self.assertEqual(header, latest)
+            for _ in range(32):
+                last = timing.send(0)
+            self.assertEqual(last, 199)
+            self.assertEqual(timing.send(marker_word()), 200)
+
+
+if __name__ == '__main__':
+    unittest.main(verbosity=2)
