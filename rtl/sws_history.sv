@@ -1,0 +1,131 @@
+// History unit
+module sws_history (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [7:0]   cycle,
+  input  logic         step_half,
+  input  logic         active_half,
+
+  // records and injection values
+  output logic         par_request,
+  output logic [7:0]   par_address,
+  input  logic [63:0]  par_word,
+  output logic         vec_request,
+  output logic [7:0]   vec_address,
+  input  logic [31:0]  vec_word,
+
+  // node voltages
+  output logic [4:0]   node_p,
+  output logic [4:0]   node_n,
+  input  logic [31:0]  voltage_p,
+  input  logic [31:0]  voltage_n,
+
+  // new histories
+  output logic         hst_request,
+  output logic [7:0]   hst_address,
+  output logic [31:0]  hst_data
+);
+
+  logic               history_clk;
+  logic               running;
+  logic               reading;
+  logic [7:0]         read_branch;
+  logic [7:0]         write_branch;
+
+  logic signed [31:0] voltage_p_1;
+  logic signed [31:0] voltage_n_1;
+  logic signed [17:0] coefficient_1;
+  logic               disabled_1;
+  logic signed [31:0] injection_1;
+
+  logic signed [31:0] branch_voltage_2;
+  logic signed [17:0] coefficient_2;
+  logic               disabled_2;
+  logic signed [31:0] injection_2;
+
+  logic signed [33:0] product_high_3;
+  logic signed [34:0] product_low_3;
+  logic               negative_3;
+  logic               disabled_3;
+  logic signed [31:0] injection_3;
+
+  logic               negative;
+  logic signed [63:0] total;
+
+  // Read branch b in cycle 138 + b
+  assign reading = (cycle >= sws_pkg::HISTORY_READ_FIRST) & (cycle <= sws_pkg::HISTORY_READ_LAST);
+  assign read_branch = cycle - sws_pkg::HISTORY_READ_FIRST;
+  assign par_request = reading;
+  assign par_address = {active_half, 2'b00, read_branch[4:0]};
+  assign vec_request = reading;
+  assign vec_address = {step_half, 2'b00, read_branch[4:0]};
+
+  // Read the node voltages in cycle 140 + b
+  assign node_p = par_word[12:8];
+  assign node_n = par_word[20:16];
+
+  assign running = (cycle >= sws_pkg::HISTORY_NODE_FIRST) & (cycle < sws_pkg::HISTORY_WRITE_LAST);
+
+  sws_clock_gate u_gate (
+    .clk    (clk),
+    .enable (running),
+    .scan_en(scan_en),
+    .gclk   (history_clk)
+  );
+
+  // The sign of g times vb, for the rounding
+  assign negative = (coefficient_2[17] ^ branch_voltage_2[31]) & (coefficient_2 != 18'sd0) & (branch_voltage_2 != 32'sd0);
+
+  // Add J at 14 fraction bits so that one rounding gives J + rnd(g vb, 14)
+  assign total = (64'(product_high_3) <<< 16) + 64'(product_low_3)
+               + (64'(injection_3) <<< 14) + (negative_3 ? 64'sd8191 : 64'sd8192);
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      voltage_p_1 <= 32'sd0;
+      voltage_n_1 <= 32'sd0;
+      coefficient_1 <= 18'sd0;
+      disabled_1 <= 1'b0;
+      injection_1 <= 32'sd0;
+      branch_voltage_2 <= 32'sd0;
+      coefficient_2 <= 18'sd0;
+      disabled_2 <= 1'b0;
+      injection_2 <= 32'sd0;
+      product_high_3 <= 34'sd0;
+      product_low_3 <= 35'sd0;
+      negative_3 <= 1'b0;
+      disabled_3 <= 1'b0;
+      injection_3 <= 32'sd0;
+      hst_data <= 32'd0;
+    end else begin
+      voltage_p_1 <= voltage_p;
+      voltage_n_1 <= voltage_n;
+      coefficient_1 <= par_word[49:32];
+      disabled_1 <= par_word[1:0] == 2'd0;
+      injection_1 <= vec_word;
+
+      // Form the branch voltage
+      branch_voltage_2 <= sws_pkg::sat32(64'(voltage_p_1) - 64'(voltage_n_1));
+      coefficient_2 <= coefficient_1;
+      disabled_2 <= disabled_1;
+      injection_2 <= injection_1;
+
+      // Multiply in two halves
+      product_high_3 <= coefficient_2 * signed'(branch_voltage_2[31:16]);
+      product_low_3 <= coefficient_2 * signed'({1'b0, branch_voltage_2[15:0]});
+      negative_3 <= negative;
+      disabled_3 <= disabled_2;
+      injection_3 <= injection_2;
+
+      // Round, add J and saturate
+      hst_data <= disabled_3 ? 32'd0 : sws_pkg::sat32(total >>> 14);
+    end
+  end
+
+  // Write h of branch b in cycle 144 + b
+  assign write_branch = cycle - sws_pkg::HISTORY_WRITE_FIRST;
+  assign hst_request = (cycle >= sws_pkg::HISTORY_WRITE_FIRST) & (cycle <= sws_pkg::HISTORY_WRITE_LAST);
+  assign hst_address = {~step_half, 2'b00, write_branch[4:0]};
+
+endmodule
