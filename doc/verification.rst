@@ -28,7 +28,9 @@ in Verilator.
      - R4, R6
    * - switching
      - switching workloads: on-times of 0 and 1024, edges at 0 and 1023, one and two edges,
-       legs that clamp at zero and legs that conduct through whole steps
+       legs that clamp at zero and legs that conduct through whole steps, edges of the two
+       switches of a leg 1 to 15 units apart in every order, and for every switch a last edge
+       taken in the cycle before the marker
      -
    * - early
      - the next marker and new edges offered right after the sources, so that the marker waits
@@ -36,7 +38,8 @@ in Verilator.
      - R2
    * - reset
      - reset in mid-traffic (inside a marker packet and inside a configuration packet) and in
-       mid-frame, each followed by a marker in the first cycle after the release
+       mid-frame, at the first and the last frame word too, each followed by a marker in the
+       first cycle after the release
      - R3
    * - commit
      - load, commit and load within one step; a partial load after two commits
@@ -66,7 +69,10 @@ The testbench checks these rules from the ports in every cycle:
   with the 24th word only, and e_data is zero while e_valid is low,
 * the last frame word comes exactly 148 cycles after its marker is accepted, in every step, and
   the run prints ``FIGURE latency_cycles 148`` once it has seen a frame,
-* markers are accepted at least 200 cycles apart,
+* markers are accepted at least 200 cycles apart, and in the ``workload`` run exactly 200 cycles
+  apart, which is the stated throughput,
+* between packets of a running step, w_ready follows the interface's rules 2 to 4 exactly: it is
+  high in a cycle exactly when the word offered and not taken in the cycle before has a slot,
 * in a running step, no edge is accepted in cycles 0 to 39 and no configuration payload word is
   accepted unless its write cycle is free (interface document, free write cycles),
 * w_ready is low while rst_n is low, and no word is accepted then,
@@ -125,3 +131,42 @@ the reset, and the model writes zeros for a marker whose packet the reset cuts.
 The model computes which source words are late from the stimulus alone. Inside a marker packet
 w_ready is always high, so source k is accepted in cycle ``sum of (gap + 1)`` over sources 0 to k,
 counting from the marker's cycle 0.
+
+Mutants
+-------
+
+``signoff run signoff/sws_solver.toml --only mutants`` draws mutants of the RTL and runs every
+bench run on each. A mutant that survives gets a better test. The survivors below remain with
+the default draw and the draws with ``--seed 2`` and ``--seed 3``. Each one changes no value at
+any port, for the reason given. The reasons were worked out by hand and each mutant was
+simulated as a hand-made copy on all nine runs, which all passed. Neither is a formal proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port can show it
+   * - ``u_weight``: ``cycle <= 43`` stuck at 1 in ``weight_running``
+     - the pipeline keeps loading after cycle 43, but its valid bit is low after cycle 44, so no
+       term and no u_vec write follows, and the loads of cycles 3 to 5 refill every stage
+       before the first valid term
+   * - ``u_rx.source_valid`` never reset
+     - every marker clears it in cycle 0, it is read only in cycles 54 to 61 of a step, and no
+       step runs between a reset and the next marker
+   * - ``u_inj.g_node[15].sum_held`` never reset
+     - no term reaches a node between a reset and the next marker, which clears the sum
+   * - capture-gate enables stuck at 1 (``u_vec``, ``u_par``), ``u_par.write`` stuck at 0 in
+       ``read_done``
+     - the SRAM holds A_DOUT between reads, so reloading the capture register gives the same
+       word in cycle a + 2; the only other difference falls between a reset and the first
+       read, where u_par words are zeroed by the configured flag and no u_vec word is used
+   * - ``u_ts.enable`` stuck at 1
+     - adds reads of address 0 in idle cycles, which the segment loop never samples
+   * - ``matrix_lane >= 2`` stuck at 1 in ``u_rx.mtx_request``
+     - adds a u_mtx1 write with an all-zero bit mask in a free cycle, which changes nothing
+   * - ``u_seq.cycle[0]`` inverted in ``cycle <= 135``
+     - 135 is odd, so inverting bit 0 never moves a count across the 135/136 boundary
+
+Five stuck-at faults of the edge-merge comparators only swap two boundaries at the same time.
+The segment between them lasts zero units, so no port can show them, and a model test checks
+this.

@@ -14,6 +14,7 @@ from link_timing import LinkTiming
 from sws_model import (BRANCHES, LEGS, MASK32, NODES, OP_END, OP_IDLE, OP_RESET, OP_SEND, OP_STATUS,
                        SOURCES, SWITCHES, TARGET_MATRIX, TARGET_PARAMETERS, Solver, UnknownRead, clear_word,
                        commit_word, compare_frames, config_word, edge_word, marker_word, replay, wrap)
+from variants import fault_name, level_kept_variant, merge_fault_variant, merge_faults, ranked_segments
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -48,9 +49,17 @@ class Stimulus:
         self.detected = {}
 
     def follow(self, variants):
-        """Feed every later entry to these variant models and note when one differs."""
+        """Feed every later entry to these variant models, started from the model's state, and note
+        when one differs."""
         for name, variant in variants.items():
-            self.followers[name] = variant()
+            follower = self.solver.fork(variant)
+            follower.frames = [list(frame) for frame in self.solver.frames]
+            self.followers[name] = follower
+
+    def require_detected(self, what):
+        if self.followers:
+            raise GenerationError('%s: frames never show %s' % (self.name, ', '.join(sorted(self.followers))))
+        print('%-10s %s: every targeted model variant changes a frame' % (self.name, what), flush=True)
 
     def detect(self, name):
         self.detected[name] = len(self.solver.frames)
@@ -67,9 +76,12 @@ class Stimulus:
     def send(self, word, gap=0):
         word &= MASK32
         self.ops.append((OP_SEND, gap, word))
+        previous = self.timing.acceptances[-1][0] if self.timing.acceptances else None
+        taken = self.timing.send(word, gap)
         count = len(self.solver.frames)
         self.solver.accept(word, gap)
         for name, follower in list(self.followers.items()):
+            follower.adjacent = previous is not None and taken == previous + 1
             try:
                 follower.accept(word, gap)
             except UnknownRead:
@@ -77,7 +89,7 @@ class Stimulus:
         if len(self.solver.frames) != count:
             self.compare_followers()
         self.words += 1
-        return self.timing.send(word, gap)
+        return taken
 
     def idle(self, cycles):
         self.ops.append((OP_IDLE, cycles, 0))
@@ -298,7 +310,162 @@ def run_switching():
     for plan in plans:
         s.edges(switch_edges(plan))
         s.marker()
+
+    # every switch sends the last edge before a marker, in the cycle before it, to the idle block
+    # and then in cycle 199 of a running step
+    for held in (False, True):
+        s.follow({'level of switch %d kept' % switch: level_kept_variant(switch) for switch in range(SWITCHES)})
+        previous = last_edge_steps(s, circuit, held)
+        s.edges([item for item in pwm_edges(circuit.duty, rng) if item[0] != previous])
+        s.marker()
+        s.require_detected('last edges before markers (%s)' % ('held to cycle 199' if held else 'idle block'))
+
+    # close edges of both switches of every leg, in every order
+    merge = physical_circuit(rng)
+    for k in range(LEGS):
+        merge.slopes[k] = (fixed(rng.uniform(0.3, 0.6), 16, 21), fixed(rng.uniform(0.1, 0.25), 16, 21),
+                           fixed(rng.uniform(0.02, 0.08), 16, 21))
+    s.full_load(merge)
+    s.commit()
+    s.marker()
+    faults = {fault_name(fault): fault for fault in merge_faults() if fault not in TIE_ONLY}
+    s.follow({name: merge_fault_variant(fault) for name, fault in faults.items()})
+    for group in range(0, len(MERGE_ORDERS) * len(MERGE_GAPS), LEGS):
+        plans = []
+        for number in range(group, group + LEGS):
+            order, gap = MERGE_ORDERS[number // len(MERGE_GAPS)], MERGE_GAPS[number % len(MERGE_GAPS)]
+            k = len(plans)
+            plans.append(ordered_edges(order, 50 + 100 * k + 5 * group, gap, s.solver.levels[2 * k:2 * k + 2]))
+        merge_step(s, plans)
+    for _ in range(MERGE_SEARCH_STEPS):
+        remaining = [faults[name] for name in s.followers]
+        if not remaining:
+            break
+        searched_merge_step(s, merge, remaining, tries=12)
+    s.require_detected('close edges')
+    s.status(CLEAN)
     return s
+
+
+MERGE_ORDERS = ('aabb', 'abab', 'abba', 'baab', 'baba', 'bbaa')
+MERGE_GAPS = (1, 5, 8, 15)
+MERGE_COUNTS = [(2, 2)] * 6 + [(2, 1), (1, 2), (1, 1), (2, 0), (0, 2), (1, 0), (0, 1), (0, 0)]
+MERGE_SPANS = (16, 31, 32, 63, 64, 127, 128, 255, 256, 511, 512)
+MERGE_SEARCH_STEPS = 40
+
+# These comparator faults only swap two boundaries at the same time, so the segment between them
+# lasts zero units and adds nothing. The step end (1024) has bit 0 clear, and a1 and b0 both at
+# the step end carry no level change. No port can show them.
+TIE_ONLY = {('a0b0', 'B', 0, 0), ('a0b1', 'B', 0, 0), ('a1b0', 'A', 0, 1), ('a1b0', 'B', 0, 0),
+            ('a1b1', 'B', 0, 0)}
+
+
+def last_edge_steps(s, circuit, held):
+    """One step for each switch, whose second edge is the last word before the marker.
+
+    The switch of the step before has no edge, so its level shows for the whole step. With
+    `held`, the last edge waits for cycle 199 of the running step and the marker follows in
+    cycle 200; otherwise both are sent to the idle block.
+    """
+    rng = s.rng
+    previous = None
+    for switch in range(SWITCHES):
+        items = pwm_edges(circuit.duty, rng)
+        own = [item for item in items if item[0] == switch]
+        others = [item for item in items if item[0] not in (switch, previous)]
+        if not held:
+            s.idle(200)
+        s.edges(others + own[:1])
+        if held:
+            edge = s.send(edge_word(*own[1]), gap=197 - s.timing.step_cycle())
+            if s.timing.step_cycle(edge) != 199:
+                raise GenerationError('switching: held edge in step cycle %d' % s.timing.step_cycle(edge))
+        else:
+            edge = s.send(edge_word(*own[1]))
+        marker = s.marker()
+        if marker != edge + 1:
+            raise GenerationError('switching: edge of switch %d in cycle %d, marker in %d' % (switch, edge, marker))
+        previous = switch
+    return previous
+
+
+def ordered_edges(order, start, gap, levels):
+    """Edges of a leg in the order given by a string of 'a' and 'b', `gap` units apart."""
+    if start + (len(order) - 1) * gap > 1023:
+        raise GenerationError('switching: edges of order %s run past the step' % order)
+    edges = ([], [])
+    levels = list(levels)
+    for i, side in enumerate(order):
+        side = 'ab'.index(side)
+        levels[side] ^= 1
+        edges[side].append((start + i * gap, levels[side]))
+    return edges
+
+
+def close_edges(rng, levels):
+    """Edges of a leg at random, mostly up to 15 units apart, each one toggling its switch."""
+    while True:
+        counts = rng.choice(MERGE_COUNTS)
+        sides = [0] * counts[0] + [1] * counts[1]
+        rng.shuffle(sides)
+        times = [rng.randrange(1024)] if sides else []
+        for _ in sides[1:]:
+            if rng.random() < 0.75:
+                times.append(times[-1] + rng.randint(0, 15))
+            else:
+                times.append(times[-1] + rng.choice(MERGE_SPANS) + rng.randint(-1, 1))
+        shift = max(0, times[-1] - 1023) if times else 0
+        times = [time - shift for time in times]
+        edges = ([], [])
+        state = list(levels)
+        for side, time in zip(sides, times):
+            if time < 0 or (edges[side] and edges[side][-1][0] >= time):
+                break
+            state[side] ^= 1
+            edges[side].append((time, state[side]))
+        else:
+            return edges
+
+
+def merge_step(s, plans):
+    items = []
+    for k, (edges_a, edges_b) in enumerate(plans):
+        items += [(2 * k, level, time) for time, level in edges_a]
+        items += [(2 * k + 1, level, time) for time, level in edges_b]
+    items.sort(key=lambda item: (item[2], item[0]))
+    s.edges(items)
+    s.marker()
+
+
+def leg_state(solver, segments, slopes, current, conduct):
+    for duration, gate_a, gate_b in segments:
+        inc_c, inc_n = solver.increments(gate_a, gate_b, duration, slopes)
+        current, conduct = solver.loop(current, conduct, inc_c, inc_n)
+    return current, conduct
+
+
+def searched_merge_step(s, circuit, faults, tries):
+    """Step whose legs change the current under as many of the faults as the candidates allow."""
+    scratch = Solver()
+    best = None
+    for _ in range(tries):
+        plans = []
+        reached = set()
+        for k in range(LEGS):
+            levels = s.solver.levels[2 * k:2 * k + 2]
+            edges_a, edges_b = close_edges(s.rng, levels)
+            plans.append((edges_a, edges_b))
+            state = (s.solver.currents[k], s.solver.conduct[k])
+            expected = leg_state(scratch, scratch.segments(levels[0], levels[1], edges_a, edges_b),
+                                 circuit.slopes[k], *state)
+            for fault in faults:
+                if fault not in reached:
+                    segments = ranked_segments(levels[0], levels[1], edges_a, edges_b, fault)
+                    if leg_state(scratch, segments, circuit.slopes[k], *state) != expected:
+                        reached.add(fault)
+        if best is None or len(reached) > best[0]:
+            best = (len(reached), plans)
+    merge_step(s, best[1])
 
 
 def run_early():
@@ -403,14 +570,14 @@ def run_reset():
     s.edges(pwm_edges(d.duty, rng))
     s.marker()
 
-    # reset in mid-frame, twice
-    for cycle in (130, 146):
+    # reset in the first and the last frame word, and twice in between
+    for cycle in (125, 130, 146, 148):
         s.edges(pwm_edges(c.duty, rng))
         s.marker()
         s.reset(wait=s.wait_for(cycle), low=5)
         s.marker()
         s.marker()
-        s.full_load(a if cycle == 130 else d)
+        s.full_load(a if cycle < 140 else d)
         s.commit()
         s.edges(pwm_edges(a.duty, rng))
         s.marker()

@@ -208,13 +208,21 @@ class Solver:
         self.last_write = None
         self.reset()
 
-    def fork(self):
-        """Copy of the state between packets, without the frames and records so far."""
+    def fork(self, kind=None):
+        """Copy of the state between packets, without the frames and records so far.
+
+        With `kind`, a subclass of Solver, the copy behaves as that variant from here on.
+        """
         if self.body is not None:
             raise ValueError('fork inside a packet')
         other = copy.copy(self)
+        if kind is not None:
+            other.__class__ = kind
         other.matrix = self.matrix.copy()
         other.parameters = self.parameters.copy()
+        if self.last_write is not None:
+            memory, address, mask = self.last_write
+            other.last_write = (other.matrix if memory is self.matrix else other.parameters, address, mask)
         other.frames = []
         other.records = []
         other.events = collections.Counter()
@@ -425,23 +433,30 @@ class Solver:
             return total, 1
         return 0, 0
 
-    def run_leg(self, k, levels, edges, record):
-        word = self.parameter(WORD_LEG_SLOPES + k)
-        slopes = (field(word, 0, 21, True), field(word, 21, 21, True), field(word, 42, 21, True))
-        boundaries = self.merge(edges[2 * k], edges[2 * k + 1])
+    def segments(self, level_a, level_b, edges_a, edges_b):
+        """Duration and gate levels of the five segments of a leg."""
+        boundaries = self.merge(edges_a, edges_b)
         times = [0] + [item[0] for item in boundaries]
         times += [STEP_UNITS] * (SEGMENTS + 1 - len(times))
-        gates = [levels[2 * k], levels[2 * k + 1]]
-        current = self.currents[k]
-        conduct = self.conduct[k]
-        steps = []
+        gates = [level_a, level_b]
+        result = []
         for i in range(SEGMENTS):
             if 0 < i <= len(boundaries):
                 _, side, level = boundaries[i - 1]
                 gates[side] = level
-            duration = times[i + 1] - times[i]
-            inc_c, inc_n = self.increments(gates[0], gates[1], duration, slopes)
-            steps.append((duration, gates[0], gates[1], inc_c, inc_n))
+            result.append((times[i + 1] - times[i], gates[0], gates[1]))
+        return result
+
+    def run_leg(self, k, levels, edges, record):
+        word = self.parameter(WORD_LEG_SLOPES + k)
+        slopes = (field(word, 0, 21, True), field(word, 21, 21, True), field(word, 42, 21, True))
+        current = self.currents[k]
+        conduct = self.conduct[k]
+        steps = []
+        for duration, gate_a, gate_b in self.segments(levels[2 * k], levels[2 * k + 1], edges[2 * k],
+                                                      edges[2 * k + 1]):
+            inc_c, inc_n = self.increments(gate_a, gate_b, duration, slopes)
+            steps.append((duration, gate_a, gate_b, inc_c, inc_n))
             current, conduct = self.loop(current, conduct, inc_c, inc_n)
         self.currents[k] = current
         self.conduct[k] = conduct

@@ -1,6 +1,6 @@
 # Model variants that break one rule each
 
-from sws_model import MASK32, SOURCE_DEADLINE, Solver, wrap
+from sws_model import MASK32, SOURCE_DEADLINE, STEP_UNITS, Solver, field, wrap
 
 ROUNDING_SITES = {'increment': 6, 'blend': 10, 'operand': 10, 'result': 4, 'history': 14}
 SATURATION_SITES = {'loop': 32, 'negate': 32, 'weight': 32, 'inject': 32, 'operand': 18,
@@ -230,6 +230,143 @@ class ClearIgnored(Solver):
             self.last_write = None
             return
         Solver.accept(self, word, gap)
+
+
+
+# Merge of a leg by ranks, as the segment loop forms it, with one comparator broken
+
+MERGE_PAIRS = ('a0b0', 'a0b1', 'a1b0', 'a1b1')
+TIME_BITS = 11
+
+
+def merge_faults():
+    """Every stuck bit of a comparator operand, and each output stuck or inverted."""
+    faults = []
+    for pair in MERGE_PAIRS:
+        for pin in ('A', 'B'):
+            for bit in range(TIME_BITS):
+                for value in (0, 1):
+                    faults.append((pair, pin, bit, value))
+        for value in (0, 1, 'inverted'):
+            faults.append((pair, 'Y', 0, value))
+    return faults
+
+
+def fault_name(fault):
+    pair, pin, bit, value = fault
+    if pin == 'Y':
+        return 'merge %s %s' % (pair, 'inverted' if value == 'inverted' else 'stuck at %d' % value)
+    return 'merge %s %s[%d] stuck at %d' % (pair, pin, bit, value)
+
+
+def ranked_segments(level_a, level_b, edges_a, edges_b, fault=None):
+    """Segments of a leg from the ranks of its four boundary times; missing edges sit at the step end."""
+    count_a = len(edges_a)
+    count_b = len(edges_b)
+    times = {
+        'a0': edges_a[0][0] if count_a else STEP_UNITS,
+        'a1': edges_a[1][0] if count_a == 2 else STEP_UNITS,
+        'b0': edges_b[0][0] if count_b else STEP_UNITS,
+        'b1': edges_b[1][0] if count_b == 2 else STEP_UNITS,
+    }
+    new_a0 = edges_a[0][1] if count_a else level_a
+    new_a1 = edges_a[1][1] if count_a == 2 else new_a0
+    new_b0 = edges_b[0][1] if count_b else level_b
+    new_b1 = edges_b[1][1] if count_b == 2 else new_b0
+
+    def before(pair):
+        left = times[pair[:2]]
+        right = times[pair[2:]]
+        if fault is not None and fault[0] == pair and fault[1] != 'Y':
+            _, pin, bit, value = fault
+            mask = 1 << bit
+            if pin == 'A':
+                left = left | mask if value else left & ~mask
+            else:
+                right = right | mask if value else right & ~mask
+        result = int(left <= right)
+        if fault is not None and fault[0] == pair and fault[1] == 'Y':
+            result = 1 - result if fault[3] == 'inverted' else fault[3]
+        return result
+
+    a0b0, a0b1, a1b0, a1b1 = (before(pair) for pair in MERGE_PAIRS)
+    ranks = {
+        'a0': (2 - a0b0 - a0b1) & 3,
+        'a1': (3 - a1b0 - a1b1) & 3,
+        'b0': (a0b0 + a1b0) & 3,
+        'b1': (1 + a0b1 + a1b1) & 3,
+    }
+    boundary = [0]
+    for k in range(1, 5):
+        value = 0
+        for name in ('a0', 'a1', 'b0', 'b1'):
+            if ranks[name] == k - 1:
+                value |= times[name]
+        boundary.append(value)
+    boundary.append(STEP_UNITS)
+
+    segments = []
+    for k in range(5):
+        if k == 0:
+            gate_a, gate_b = level_a, level_b
+        else:
+            gate_a = new_a1 if ranks['a1'] < k else new_a0 if ranks['a0'] < k else level_a
+            gate_b = new_b1 if ranks['b1'] < k else new_b0 if ranks['b0'] < k else level_b
+        segments.append(((boundary[k + 1] - boundary[k]) & ((1 << TIME_BITS) - 1), gate_a, gate_b))
+    return segments
+
+
+def merge_fault_variant(fault):
+    class Variant(Solver):
+        def segments(self, level_a, level_b, edges_a, edges_b):
+            return ranked_segments(level_a, level_b, edges_a, edges_b, fault)
+
+    return Variant
+
+
+def level_kept_variant(switch):
+    """An edge of `switch` taken in the cycle before a marker does not set the next step's level.
+
+    The caller sets `adjacent` before each word: true when the word is taken in the cycle after
+    the previous one.
+    """
+
+    class Variant(Solver):
+        adjacent = False
+        edge_taken = None
+        edge_before = None
+        level_kept = None
+
+        def reset(self, write_settled=True):
+            self.edge_taken = None
+            self.level_kept = None
+            Solver.reset(self, write_settled)
+
+        def accept(self, word, gap=0):
+            self.edge_before = self.edge_taken
+            self.edge_taken = None
+            Solver.accept(self, word, gap)
+
+        def take_edge(self, word):
+            edges = self.edges[field(word, 24, 4)]
+            count = len(edges)
+            Solver.take_edge(self, word)
+            if len(edges) > count:
+                self.edge_taken = field(word, 24, 4)
+
+        def take_marker(self):
+            edges = self.edges[switch]
+            if self.adjacent and self.edge_before == switch:
+                self.level_kept = edges[-2][1] if len(edges) > 1 else self.levels[switch]
+            Solver.take_marker(self)
+
+        def run_step(self, record):
+            Solver.run_step(self, record)
+            if self.level_kept is not None:
+                self.levels[switch] = self.level_kept
+                self.level_kept = None
+
+    return Variant
 
 
 def all_variants():

@@ -90,6 +90,8 @@ module sws_solver_tb;
   bit reset_previous = 1'b1;
   int release_cycle = -2;
   bit accepted_now = 1'b0;
+  bit offered_previous = 1'b0;
+  logic [3:0] kind_previous = '0;
   bit [1:0] accepted_history = '0;
   bit clear_now = 1'b0;
   bit [1:0] clear_history = '0;
@@ -127,6 +129,8 @@ module sws_solver_tb;
   int edges_in_step = 0;
   int payload_in_step = 0;
   int ready_low_checks = 0;
+  int slot_checks = 0;
+  int slot_ready_checks = 0;
   int idle_ready_checks = 0;
   int markers_held = 0;
 
@@ -166,6 +170,17 @@ module sws_solver_tb;
     end
     return position == 0 || (position >= 41 && position <= 43) || (position >= 60 && position <= 137)
            || position >= 170;
+  endfunction
+
+  // Slot of a header kind in cycle `position` of a running step
+  function automatic bit header_slot(logic [3:0] kind, int position);
+    if (kind == KindMarker) begin
+      return 1'b0;
+    end
+    if (kind == KindEdge) begin
+      return position > EdgeBlockedLast;
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit packet_valid(logic [31:0] header);
@@ -211,6 +226,8 @@ module sws_solver_tb;
              edges_in_step, payload_in_step, markers_held);
     $display("summary: w_ready checked low in %0d cycles after a packet, high in %0d idle cycles",
              ready_low_checks, idle_ready_checks);
+    $display("summary: w_ready checked against the header slots in %0d cycles, %0d of them high",
+             slot_checks, slot_ready_checks);
     if (stimulus_markers > 0 && frames_compared == 0) begin
       fail("no frame was compared although the stimulus holds markers");
     end
@@ -468,6 +485,12 @@ module sws_solver_tb;
             end
             interval_sum += step_cycle(cycle);
             interval_count++;
+
+            // The workload offers every word as soon as it may, so it must keep the step rate.
+            if (test_name == "workload" && step_cycle(cycle) != StepLength) begin
+              fail($sformatf("workload marker accepted %0d cycles after the previous one, expected %0d",
+                             step_cycle(cycle), StepLength));
+            end
           end
           marker_valid = 1'b1;
           marker_cycle = cycle;
@@ -678,6 +701,24 @@ module sws_solver_tb;
             fail("w_ready high in the cycle after a packet in a running step");
           end
         end
+
+        // Between packets of a running step, w_ready follows the kind of the word that
+        // waited in the cycle before, or is low when no word waited.
+        if (header_expected && !block_idle(cycle) && reset_previous && !accepted_now) begin
+          slot_checks++;
+          if (offered_previous && header_slot(kind_previous, step_cycle(cycle))) begin
+            slot_ready_checks++;
+            if (w_ready !== 1'b1) begin
+              fail($sformatf("w_ready low in step cycle %0d although a kind %0d header waits for its slot",
+                             step_cycle(cycle), kind_previous));
+            end
+          end else if (w_ready !== 1'b0) begin
+            fail(offered_previous
+                 ? $sformatf("w_ready high in step cycle %0d, which has no slot for the waiting kind %0d header",
+                             step_cycle(cycle), kind_previous)
+                 : $sformatf("w_ready high in step cycle %0d with no header waiting", step_cycle(cycle)));
+          end
+        end
         if (body_left > 0 && (body_source || !body_written) && w_ready !== 1'b1) begin
           fail(body_source ? "w_ready low inside a marker packet"
                : "w_ready low inside a dropped configuration packet");
@@ -711,6 +752,8 @@ module sws_solver_tb;
       accepted_history = rst_n ? {accepted_history[0], accepted} : 2'b00;
       clear_history = rst_n ? {clear_history[0], clear_now} : 2'b00;
       accepted_now = accepted;
+      offered_previous = rst_n && w_valid;
+      kind_previous = w_data[31:28];
       reset_previous = rst_n;
       if (failures >= FailStopLimit) begin
         $display("stopping after %0d failures", failures);

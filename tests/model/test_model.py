@@ -12,7 +12,8 @@ from circuits import Circuit, physical_circuit
 from link_timing import LinkTiming
 from sws_model import (HALF_WORDS, STEP_UNITS, TARGET_MATRIX, TARGET_PARAMETERS, Solver, UnknownRead,
                        clear_word, commit_word, config_word, edge_word, marker_word, rnd, sat, wrap)
-from variants import MergeLowSideFirst
+from variants import (MergeLowSideFirst, fault_name, level_kept_variant, merge_fault_variant, merge_faults,
+                      ranked_segments)
 
 ONE = 1 << 20
 
@@ -216,6 +217,103 @@ class SegmentLoop(unittest.TestCase):
         self.assertEqual([segment[0] for segment in record.increments[0]], [10, 10, 10, 10, 984])
 
 
+def random_leg(generator):
+    levels = [generator.randrange(2), generator.randrange(2)]
+    edges = ([], [])
+    base = generator.randrange(1024)
+    for side in (0, 1):
+        window = range(max(0, base - 20), min(1024, base + 20))
+        times = sorted(generator.sample(window, generator.choice([0, 1, 2, 2])))
+        for time in times:
+            edges[side].append((time, 1 - (edges[side][-1][1] if edges[side] else levels[side])))
+    return levels, edges
+
+
+def leg_state(solver, segments, slopes, current):
+    conduct = int(current > 0)
+    for duration, gate_a, gate_b in segments:
+        inc_c, inc_n = solver.increments(gate_a, gate_b, duration, slopes)
+        current, conduct = solver.loop(current, conduct, inc_c, inc_n)
+    return current, conduct
+
+
+class RankedMerge(unittest.TestCase):
+    SLOPES = (40000, -25000, 9000)
+
+    def test_ranks_give_the_sorted_segments(self):
+        solver = Solver()
+        generator = random.Random(11)
+        for _ in range(20000):
+            levels, edges = random_leg(generator)
+            self.assertEqual(ranked_segments(levels[0], levels[1], *edges), solver.segments(levels[0], levels[1], *edges))
+
+    def test_stuck_bit_reorders_close_edges(self):
+        # a1 = 100 has bit 3 clear, so with bit 3 stuck at 1 it compares as 108
+        solver = Solver()
+        fault = ('a1b0', 'A', 3, 1)
+        for b0, changed in ((100, False), (101, True), (107, True), (108, False), (140, False)):
+            edges = ([(90, 1), (100, 0)], [(b0, 1), (200, 0)])
+            expected = leg_state(solver, solver.segments(0, 0, *edges), self.SLOPES, ONE)
+            faulty = leg_state(solver, ranked_segments(0, 0, *edges, fault), self.SLOPES, ONE)
+            self.assertEqual(faulty != expected, changed, b0)
+
+    def test_tie_only_faults_change_no_current(self):
+        from gen_cases import TIE_ONLY
+        solver = Solver()
+        generator = random.Random(12)
+        reached = set()
+        for _ in range(1500):
+            levels, edges = random_leg(generator)
+            current = generator.choice([0, ONE, 40 * ONE])
+            expected = leg_state(solver, solver.segments(levels[0], levels[1], *edges), self.SLOPES, current)
+            for fault in merge_faults():
+                segments = ranked_segments(levels[0], levels[1], *edges, fault)
+                if leg_state(solver, segments, self.SLOPES, current) != expected:
+                    reached.add(fault)
+        self.assertFalse(reached & TIE_ONLY)
+        self.assertEqual(set(merge_faults()) - reached, TIE_ONLY)
+        print('  %d of %d comparator faults change a leg current' % (len(reached), len(merge_faults())), flush=True)
+
+    def test_fault_variant_runs_the_leg_by_ranks(self):
+        circuit = leg_circuit(self.SLOPES)
+        reference = configured(circuit)
+        variant = reference.fork(merge_fault_variant(('a1b0', 'A', 3, 1)))
+        edges = [(0, 1, 90), (0, 0, 100), (1, 1, 103), (1, 0, 200)]
+        self.assertNotEqual(step(reference, edges=edges).currents, step(variant, edges=edges).currents)
+        self.assertEqual(fault_name(('a1b0', 'A', 3, 1)), 'merge a1b0 A[3] stuck at 1')
+
+
+class LastEdgeBeforeMarker(unittest.TestCase):
+    def test_level_before_the_edge_is_kept(self):
+        for adjacent, level in ((True, 1), (False, 0)):
+            solver = level_kept_variant(3)()
+            solver.accept(edge_word(3, 1, 100))
+            solver.adjacent = True
+            solver.accept(edge_word(3, 0, 200))
+            solver.adjacent = adjacent
+            step(solver)
+            self.assertEqual(solver.levels[3], level)
+            self.assertEqual(solver.records[-1].ontime[3], 100)
+
+    def test_only_its_own_switch(self):
+        solver = level_kept_variant(4)()
+        solver.accept(edge_word(3, 1, 100))
+        solver.adjacent = True
+        step(solver)
+        self.assertEqual(solver.levels[3], 1)
+
+    def test_fork_keeps_the_state(self):
+        solver = Solver()
+        step(solver, edges=[(5, 1, 10)])
+        variant = solver.fork(level_kept_variant(5))
+        self.assertEqual(variant.levels[5], 1)
+        variant.accept(edge_word(5, 0, 300))
+        variant.adjacent = True
+        step(variant)
+        self.assertEqual(variant.levels[5], 1)
+        self.assertEqual(solver.levels[5], 1)
+
+
 class Injection(unittest.TestCase):
     def test_equal_nodes_are_skipped_under_saturation(self):
         solver = Solver()
@@ -413,6 +511,14 @@ class LinkTimingRules(unittest.TestCase):
                 last = timing.send(0)
             self.assertEqual(last, 199)
             self.assertEqual(timing.send(marker_word()), 200)
+
+    def test_edge_held_to_the_last_cycle(self):
+        timing = LinkTiming()
+        timing.send(marker_word())
+        for _ in range(8):
+            timing.send(0)
+        self.assertEqual(timing.send(edge_word(3, 1, 5), gap=197 - 8), 199)
+        self.assertEqual(timing.send(marker_word()), 200)
 
 
 if __name__ == '__main__':

@@ -11,8 +11,10 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from check_cases import check_run
+from check_cases import check_run, load_run
 from gen_cases import RUNS
+from link_timing import LinkTiming
+from sws_model import KIND_EDGE, KIND_MARKER, OP_END, OP_IDLE, OP_RESET, OP_SEND, OP_STATUS, SWITCHES, Solver, field
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
 SCRATCH = os.path.join(ROOT, 'build', 'model')
@@ -62,6 +64,66 @@ class CommittedVectors(unittest.TestCase):
         match, mismatch, errors = filecmp.cmpfiles(CASES, folder, names, shallow=False)
         self.assertEqual((mismatch, errors), ([], []))
         shutil.rmtree(folder)
+
+
+def play(name):
+    """Yield every word of a run with its cycle, whether it falls in a packet body, the levels and
+    edges of the model before it, and the link timing."""
+    stimulus, _ = load_run(CASES, name)
+    solver = Solver()
+    timing = LinkTiming()
+    for entry in stimulus:
+        op = entry >> 60
+        argument = (entry >> 32) & ((1 << 28) - 1)
+        data = entry & 0xFFFFFFFF
+        if op == OP_END:
+            break
+        if op == OP_SEND:
+            inside = solver.body is not None
+            levels = list(solver.levels)
+            edges = [list(items) for items in solver.edges]
+            cycle = timing.send(data, argument)
+            solver.accept(data, argument)
+            yield cycle, data, inside, levels, edges, timing
+        elif op == OP_RESET:
+            solver.reset(write_settled=(argument >> 16) >= 1)
+            timing.reset(argument >> 16, argument & 0xFFFF)
+        elif op in (OP_STATUS, OP_IDLE):
+            timing.idle(argument)
+
+
+class TargetedCases(unittest.TestCase):
+    def test_every_switch_sends_the_last_edge_before_a_marker(self):
+        found = {True: set(), False: set()}
+        previous = None
+        for cycle, word, inside, levels, edges, timing in play('switching'):
+            header = not inside
+            if header and word >> 28 == KIND_MARKER and previous is not None and previous[0] == cycle - 1:
+                _, switch, level, before, held = previous
+                if level != before:
+                    found[held].add(switch)
+            previous = None
+            if header and word >> 28 == KIND_EDGE:
+                switch = field(word, 24, 4)
+                before = edges[switch][-1][1] if edges[switch] else levels[switch]
+                held = timing.step_cycle(cycle) == 199
+                previous = (cycle, switch, field(word, 16, 1), before, held)
+        print('  level changes in the cycle before a marker: %d switches while idle, %d in cycle 199' % (
+            len(found[False]), len(found[True])), flush=True)
+        self.assertEqual(found[False], set(range(SWITCHES)))
+        self.assertEqual(found[True], set(range(SWITCHES)))
+
+    def test_resets_in_the_first_and_last_frame_word(self):
+        timing = None
+        for _, _, _, _, _, timing in play('reset'):
+            pass
+        cycles = set()
+        for start, _ in timing.resets:
+            markers = [marker for marker in timing.markers if marker < start]
+            if markers:
+                cycles.add(start - markers[-1])
+        print('  resets fall in step cycles %s' % sorted(cycle for cycle in cycles if cycle < 200), flush=True)
+        self.assertTrue({125, 148} <= cycles)
 
 
 class CheckFails(unittest.TestCase):
