@@ -65,7 +65,7 @@ fraction bits (Q11.20). The other formats are listed below.
      - 18
    * - Lane product and accumulator
      - 24 fraction bits
-     - 36, 48
+     - 36, 40
    * - History coefficient g (2G of the companion model)
      - Q3.14 signed
      - 18
@@ -177,7 +177,8 @@ switch state. ``J_on - J_off`` is exact in 33 bits.
 Injection assembly (u_inj)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The injection register holds 24 values acc(0) to acc(23), cleared in cycle 0 of every step. A
+The injection register holds 24 values acc(0) to acc(23), cleared in cycle 1 of every step,
+before the first term. A
 term (x, p, n) subtracts x at node p and adds x at node n, each add with sat32. A node number of
 0, or above 24, is ground and is skipped. A term whose p equals n is skipped entirely. The terms
 arrive in this order, one a cycle:
@@ -195,12 +196,14 @@ Solver (u_mac)
 
 The solver multiplies the inverse matrix by the operand vector. Row r of the result is::
 
-    y(r) = sum over j = 0..23 of M(r, j) · o(j)          (exact, fits in 48 bits)
+    y(r) = sum over j = 0..23 of M(r, j) · o(j)          (exact, fits in 40 bits)
     v(r) = sat32(rnd(y(r), 4))
 
 The solve runs in three passes. In pass p, lane l accumulates row 8p + l over the columns j = 0
 to 23, so every lane takes the same broadcast operand o(j) in the same cycle. Each lane has one
-18 x 18 multiplier, registered ahead of its 48-bit accumulator. v(r) is the voltage of node
+18 x 18 multiplier, registered ahead of its accumulator. The requirements give 48 bits for the
+accumulator. 40 bits hold every sum exactly, because 24 products of at most 2^34 in magnitude
+stay below 2^39, so the accumulator is 40 bits wide and gives the same results. v(r) is the voltage of node
 r + 1.
 
 Writeback (u_wb) and frame (u_tx)
@@ -459,12 +462,14 @@ Reset, first step and configuration
 Reset clears the flip-flops only. Two flags stand in for the contents of the memories.
 
 The first-step flag is set by reset and cleared at the end of the first step. While it is set,
-every word read from u_hst is replaced by zero after its capture register. The first step then
+the u_hst capture register does not load and keeps its reset value, so every history reads as
+zero. The first step then
 writes every history, and the next step reads only written words. u_vec needs no flag, because
 every J is written in the front end before the history unit reads it in the same step.
 
-The configured flag is cleared by reset and set by the first swap. While it is clear, every word
-read from u_par and from the matrix macros is replaced by zero after its capture register. Every
+The configured flag is cleared by reset and set by the first swap. While it is clear, the capture
+registers of u_par and of the matrix macros do not load and keep their reset value, so every
+word reads as zero. Every
 record then reads as disabled, so steps before the first commit send frames of zeros at the
 fixed cycle and write zero into every history.
 

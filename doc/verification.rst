@@ -146,26 +146,16 @@ simulated as a hand-made copy on all nine runs, which all passed. Neither is a f
 
    * - Mutant
      - Why no port can show it
-   * - ``u_weight``: ``cycle <= 43`` stuck at 1 in ``weight_running``
-     - the pipeline keeps loading after cycle 43, but its valid bit is low after cycle 44, so no
-       term and no u_vec write follows, and the loads of cycles 3 to 5 refill every stage
-       before the first valid term
-   * - ``u_rx.source_valid`` never reset
-     - every marker clears it in cycle 0, it is read only in cycles 54 to 61 of a step, and no
-       step runs between a reset and the next marker
-   * - ``u_inj.g_node[15].sum_held`` never reset
-     - no term reaches a node between a reset and the next marker, which clears the sum
-   * - capture-gate enables stuck at 1 (``u_vec``, ``u_par``), ``u_par.write`` stuck at 0 in
-       ``read_done``
-     - the SRAM holds A_DOUT between reads, so reloading the capture register gives the same
-       word in cycle a + 2; the only other difference falls between a reset and the first
-       read, where u_par words are zeroed by the configured flag and no u_vec word is used
-   * - ``u_ts.enable`` stuck at 1
-     - adds reads of address 0 in idle cycles, which the segment loop never samples
    * - ``matrix_lane >= 2`` stuck at 1 in ``u_rx.mtx_request``
      - adds a u_mtx1 write with an all-zero bit mask in a free cycle, which changes nothing
-   * - ``u_seq.cycle[0]`` inverted in ``cycle <= 135``
-     - 135 is odd, so inverting bit 0 never moves a count across the 135/136 boundary
+   * - ``u_mac.g_lane[7].u_lane.enable`` stuck at 1
+     - the lane is also clocked outside its passes, but every pass restarts its accumulator with
+       the first product and the writeback takes the result only at the end of a pass
+   * - ``u_ts.enable`` stuck at 1
+     - adds reads of address 0 in idle cycles, which the segment loop never samples
+   * - ``u_inj.g_node[15].sum_held`` never reset
+     - no term reaches a node between a reset and the next marker, and every step clears the
+       sums in cycle 1
 
 Five stuck-at faults of the edge-merge comparators only swap two boundaries at the same time.
 The segment between them lasts zero units, so no port can show them, and a model test checks

@@ -15,16 +15,18 @@ module sws_frame_tx (
   logic       sending;
   logic [7:0] word_index;
 
-  // Load word k at the end of cycle 124 + k
-  assign sending = (cycle >= sws_pkg::FRAME_LOAD_FIRST) & (cycle <= sws_pkg::FRAME_LOAD_LAST);
-  assign word_index = cycle - sws_pkg::FRAME_LOAD_FIRST;
-  assign frame_index = word_index[4:0];
+  // Load word k at the end of cycle 124 + k, decoded a cycle earlier
+  assign word_index = cycle - (sws_pkg::FRAME_LOAD_FIRST - 8'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sending <= 1'b0;
+      frame_index <= 5'd0;
       e_valid <= 1'b0;
       e_last <= 1'b0;
     end else begin
+      sending <= (cycle >= sws_pkg::FRAME_LOAD_FIRST - 8'd1) & (cycle < sws_pkg::FRAME_LOAD_LAST);
+      frame_index <= word_index[4:0];
       e_valid <= sending;
       e_last <= cycle == sws_pkg::FRAME_LOAD_LAST;
     end

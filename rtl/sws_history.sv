@@ -30,6 +30,7 @@ module sws_history (
   logic               history_clk;
   logic               running;
   logic               reading;
+  logic               writing;
   logic [7:0]         read_branch;
   logic [7:0]         write_branch;
 
@@ -51,15 +52,31 @@ module sws_history (
   logic signed [31:0] injection_3;
 
   logic               negative;
-  logic signed [63:0] total;
+  logic signed [50:0] total;
 
-  // Read branch b in cycle 138 + b
-  assign reading = (cycle >= sws_pkg::HISTORY_READ_FIRST) & (cycle <= sws_pkg::HISTORY_READ_LAST);
-  assign read_branch = cycle - sws_pkg::HISTORY_READ_FIRST;
-  assign par_request = reading;
-  assign par_address = {active_half, 2'b00, read_branch[4:0]};
-  assign vec_request = reading;
-  assign vec_address = {step_half, 2'b00, read_branch[4:0]};
+  // Read branch b in cycle 138 + b and write it in cycle 144 + b, decoded a cycle earlier
+  assign reading = (cycle >= sws_pkg::HISTORY_READ_FIRST - 8'd1) & (cycle < sws_pkg::HISTORY_READ_LAST);
+  assign read_branch = cycle - (sws_pkg::HISTORY_READ_FIRST - 8'd1);
+  assign writing = (cycle >= sws_pkg::HISTORY_WRITE_FIRST - 8'd1) & (cycle < sws_pkg::HISTORY_WRITE_LAST);
+  assign write_branch = cycle - (sws_pkg::HISTORY_WRITE_FIRST - 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      par_request <= 1'b0;
+      par_address <= 8'd0;
+      vec_address <= 8'd0;
+      hst_request <= 1'b0;
+      hst_address <= 8'd0;
+    end else begin
+      par_request <= reading;
+      par_address <= {active_half, 2'b00, read_branch[4:0]};
+      vec_address <= {step_half, 2'b00, read_branch[4:0]};
+      hst_request <= writing;
+      hst_address <= {~step_half, 2'b00, write_branch[4:0]};
+    end
+  end
+
+  assign vec_request = par_request;
 
   // Read the node voltages in cycle 140 + b
   assign node_p = par_word[12:8];
@@ -78,8 +95,8 @@ module sws_history (
   assign negative = (coefficient_2[17] ^ branch_voltage_2[31]) & (coefficient_2 != 18'sd0) & (branch_voltage_2 != 32'sd0);
 
   // Add J at 14 fraction bits so that one rounding gives J + rnd(g vb, 14)
-  assign total = (64'(product_high_3) <<< 16) + 64'(product_low_3)
-               + (64'(injection_3) <<< 14) + (negative_3 ? 64'sd8191 : 64'sd8192);
+  assign total = (51'(product_high_3) <<< 16) + 51'(product_low_3)
+               + (51'(injection_3) <<< 14) + (negative_3 ? 51'sd8191 : 51'sd8192);
 
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,26 +123,21 @@ module sws_history (
       injection_1 <= vec_word;
 
       // Form the branch voltage
-      branch_voltage_2 <= sws_pkg::sat32(64'(voltage_p_1) - 64'(voltage_n_1));
+      branch_voltage_2 <= sws_pkg::sat33to32(33'(voltage_p_1) - 33'(voltage_n_1));
       coefficient_2 <= coefficient_1;
       disabled_2 <= disabled_1;
       injection_2 <= injection_1;
 
       // Multiply in two halves
-      product_high_3 <= coefficient_2 * signed'(branch_voltage_2[31:16]);
-      product_low_3 <= coefficient_2 * signed'({1'b0, branch_voltage_2[15:0]});
+      product_high_3 <= 34'(sws_pkg::multiply18(18'(signed'(branch_voltage_2[31:16])), coefficient_2));
+      product_low_3 <= 35'(sws_pkg::multiply18({2'b00, branch_voltage_2[15:0]}, coefficient_2));
       negative_3 <= negative;
       disabled_3 <= disabled_2;
       injection_3 <= injection_2;
 
       // Round, add J and saturate
-      hst_data <= disabled_3 ? 32'd0 : sws_pkg::sat32(total >>> 14);
+      hst_data <= disabled_3 ? 32'd0 : sws_pkg::sat37to32(total[50:14]);
     end
   end
-
-  // Write h of branch b in cycle 144 + b
-  assign write_branch = cycle - sws_pkg::HISTORY_WRITE_FIRST;
-  assign hst_request = (cycle >= sws_pkg::HISTORY_WRITE_FIRST) & (cycle <= sws_pkg::HISTORY_WRITE_LAST);
-  assign hst_address = {~step_half, 2'b00, write_branch[4:0]};
 
 endmodule

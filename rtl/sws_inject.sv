@@ -7,11 +7,11 @@ module sws_inject (
   input  logic [7:0]        cycle,
   input  logic              active_half,
 
-  // branch term from the weighting unit
+  // branch term from the weighting unit, one cycle ahead
   input  logic              branch_valid,
   input  logic [31:0]       branch_value,
-  input  logic [23:0]       branch_p,
-  input  logic [23:0]       branch_n,
+  input  logic [4:0]        branch_p,
+  input  logic [4:0]        branch_n,
 
   // leg currents and sources
   input  logic [7:0][31:0]  leg_current,
@@ -23,89 +23,109 @@ module sws_inject (
   output logic [7:0]        par_address,
   input  logic [63:0]       par_word,
 
+  // term value, J of a branch term
+  output logic [31:0]       term_value,
+
   // operand of the solve
   output logic [17:0]       operand
 );
 
   logic [23:0][31:0]  node_sum;
-  logic               term_clk;
   logic               operand_clk;
+  logic               clearing;
 
-  logic               reading;
   logic [6:0]         node_word;
-  logic               leg_load;
-  logic               source_load;
-  logic [2:0]         index;
-  logic [1:0]         leg_slot;
+  logic [15:0]        term_select;
   logic [9:0]         leg_nodes;
-  logic [31:0]        source_term;
+  logic [4:0]         source_node;
+  logic [31:0]        leg_source_value;
 
-  logic               term_pending;
-  logic [31:0]        term_value;
-  logic [23:0]        term_p;
-  logic [23:0]        term_n;
-  logic               loading;
+  logic [31:0]        load_value;
   logic [4:0]         load_p;
   logic [4:0]         load_n;
-
-  logic [31:0]        value;
+  logic               crossing;
+  logic               column_first;
+  logic               column_next;
   logic [23:0]        select_p;
   logic [23:0]        select_n;
+
   logic [31:0]        sum_p;
   logic [31:0]        sum_n;
   logic [31:0]        less_p;
   logic [31:0]        more_n;
 
   logic               operand_running;
-  logic [4:0]         column;
-  logic [31:0]        column_sum;
-  logic signed [63:0] column_rounded;
+  logic signed [32:0] column_biased;
 
-  // Read the node word two cycles ahead of each term
-  assign reading = (cycle >= sws_pkg::LEG_NODE_READ) & (cycle <= sws_pkg::NODE_READ_LAST);
-  assign node_word = (cycle < 8'd48) ? sws_pkg::LEG_NODE_WORD : (cycle < sws_pkg::SOURCE_NODE_READ) ? sws_pkg::LEG_NODE_WORD + 7'd1 : sws_pkg::SOURCE_NODE_WORD;
-  assign par_request = reading;
-  assign par_address = {active_half, node_word};
+  // Read the node word two cycles ahead of each term, decoded a cycle earlier
+  assign node_word = (cycle < sws_pkg::LEG_NODE_READ + 8'd3) ? sws_pkg::LEG_NODE_WORD
+                   : (cycle < sws_pkg::SOURCE_NODE_READ - 8'd1) ? sws_pkg::LEG_NODE_WORD + 7'd1
+                   : sws_pkg::SOURCE_NODE_WORD;
 
-  // Load leg k in cycle 46 + k and source k in cycle 54 + k
-  assign leg_load = (cycle >= sws_pkg::LEG_TERM_LOAD) & (cycle < sws_pkg::SOURCE_TERM_LOAD);
-  assign source_load = (cycle >= sws_pkg::SOURCE_TERM_LOAD) & (cycle <= sws_pkg::TERM_LOAD_LAST);
-  assign index = cycle[2:0] + 3'd2;
-  assign leg_slot = index[1:0];
-  assign leg_nodes = par_word[10 * leg_slot +: 10];
-  assign source_term = source_valid[index] ? source_value[index] : 32'd0;
-
-  sws_clock_gate u_term_gate (
-    .clk    (clk),
-    .enable (loading | term_pending),
-    .scan_en(scan_en),
-    .gclk   (term_clk)
-  );
-
-  // Keep the nodes one-hot, and none when p = n or between terms
-  assign loading = leg_load | source_load;
-  assign load_p = leg_load ? leg_nodes[4:0] : 5'd0;
-  assign load_n = leg_load ? leg_nodes[9:5] : par_word[5 * index +: 5];
-
-  always_ff @(posedge term_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_pending <= 1'b0;
-      term_value <= 32'd0;
-      term_p <= 24'd0;
-      term_n <= 24'd0;
+      par_request <= 1'b0;
+      par_address <= 8'd0;
     end else begin
-      term_pending <= loading;
-      term_value <= leg_load ? leg_current[index] : source_term;
-      term_p <= (loading & (load_p != load_n)) ? sws_pkg::node_select(load_p) : 24'd0;
-      term_n <= (loading & (load_p != load_n)) ? sws_pkg::node_select(load_n) : 24'd0;
+      par_request <= (cycle >= sws_pkg::LEG_NODE_READ - 8'd1) & (cycle < sws_pkg::NODE_READ_LAST);
+      par_address <= {active_half, node_word};
     end
   end
 
-  // Apply one term a cycle
-  assign value = branch_valid ? branch_value : term_value;
-  assign select_p = branch_valid ? branch_p : term_p;
-  assign select_n = branch_valid ? branch_n : term_n;
+  // Load leg k in cycle 46 + k and source k in cycle 54 + k, one select bit each
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_select <= 16'd0;
+    end else begin
+      term_select <= {term_select[14:0], cycle == sws_pkg::LEG_TERM_LOAD - 8'd1};
+    end
+  end
 
+  always_comb begin
+    leg_nodes = 10'd0;
+    source_node = 5'd0;
+    leg_source_value = 32'd0;
+    for (int k = 0; k < sws_pkg::LEGS; k++) begin
+      leg_nodes = leg_nodes | ({10{term_select[k]}} & par_word[10 * (k % 4) +: 10]);
+      leg_source_value = leg_source_value | ({32{term_select[k]}} & leg_current[k]);
+    end
+    for (int k = 0; k < sws_pkg::SOURCES; k++) begin
+      source_node = source_node | ({5{term_select[8 + k]}} & par_word[5 * k +: 5]);
+      leg_source_value = leg_source_value | ({32{term_select[8 + k] & source_valid[k]}} & source_value[k]);
+    end
+  end
+
+  // Merge the branch, leg and source terms, none between terms
+  assign load_value = branch_valid ? branch_value : leg_source_value;
+  assign load_p = branch_valid ? branch_p : leg_nodes[4:0];
+  assign load_n = branch_valid ? branch_n : leg_nodes[9:5] | source_node;
+  assign crossing = load_p != load_n;
+
+  // Select column j for the operand in cycle 63 + 24p + j
+  assign column_first = cycle == sws_pkg::OPERAND_FIRST - 8'd1;
+  assign column_next = (cycle >= sws_pkg::OPERAND_FIRST) & (cycle < sws_pkg::OPERAND_LAST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_value <= 32'd0;
+      select_p <= 24'd0;
+      select_n <= 24'd0;
+      clearing <= 1'b0;
+    end else begin
+      term_value <= load_value;
+      if (column_first) begin
+        select_p <= 24'd1;
+      end else if (column_next) begin
+        select_p <= {select_p[22:0], select_p[23]};
+      end else begin
+        select_p <= crossing ? sws_pkg::node_select(load_p) : 24'd0;
+      end
+      select_n <= crossing ? sws_pkg::node_select(load_n) : 24'd0;
+      clearing <= start;
+    end
+  end
+
+  // Read the two nodes of the term
   always_comb begin
     sum_p = 32'd0;
     sum_n = 32'd0;
@@ -115,21 +135,19 @@ module sws_inject (
     end
   end
 
-  assign less_p = sws_pkg::sat32(64'(signed'(sum_p)) - 64'(signed'(value)));
-  assign more_n = sws_pkg::sat32(64'(signed'(sum_n)) + 64'(signed'(value)));
+  assign less_p = sws_pkg::sat33to32(33'(signed'(sum_p)) - 33'(signed'(term_value)));
+  assign more_n = sws_pkg::sat33to32(33'(signed'(sum_n)) + 33'(signed'(term_value)));
 
+  // Clear every node in cycle 1 and apply one term a cycle. The clear and the
+  // operand reads write more_n and less_p of a zero term, that is zero and the
+  // node itself.
   for (genvar j = 0; j < sws_pkg::NODES; j++) begin : g_node
     logic        node_clk;
-    logic        hit_p;
-    logic        hit_n;
     logic [31:0] sum_held;
-
-    assign hit_p = select_p[j];
-    assign hit_n = select_n[j];
 
     sws_clock_gate u_gate (
       .clk    (clk),
-      .enable (start | hit_p | hit_n),
+      .enable (clearing | select_p[j] | select_n[j]),
       .scan_en(scan_en),
       .gclk   (node_clk)
     );
@@ -137,20 +155,17 @@ module sws_inject (
     always_ff @(posedge node_clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_held <= 32'd0;
-      end else if (start) begin
-        sum_held <= 32'd0;
       end else begin
-        sum_held <= hit_p ? less_p : more_n;
+        sum_held <= select_p[j] ? less_p : more_n;
       end
     end
 
     assign node_sum[j] = sum_held;
   end
 
-  // Round the operand of column j in cycle 63 + 24p + j
+  // Round the operand of the selected column
   assign operand_running = (cycle >= sws_pkg::OPERAND_FIRST) & (cycle <= sws_pkg::OPERAND_LAST);
-  assign column_sum = node_sum[column];
-  assign column_rounded = sws_pkg::rnd(64'(signed'(column_sum)), 10);
+  assign column_biased = 33'(signed'(sum_p)) + (sum_p[31] ? 33'sd511 : 33'sd512);
 
   sws_clock_gate u_operand_gate (
     .clk    (clk),
@@ -161,11 +176,17 @@ module sws_inject (
 
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      column <= 5'd0;
       operand <= 18'd0;
     end else begin
-      column <= (column == 5'd23) ? 5'd0 : column + 5'd1;
-      operand <= sws_pkg::sat18(column_rounded);
+      operand <= sws_pkg::sat23to18(column_biased[32:10]);
+    end
+  end
+
+  // The clear and the operand reads need a zero term
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(clearing && (select_p != 24'd0 || select_n != 24'd0 || term_value != 32'd0)));
+      assert (!(operand_running && (select_n != 24'd0 || term_value != 32'd0)));
     end
   end
 

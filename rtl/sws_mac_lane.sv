@@ -3,19 +3,30 @@ module sws_mac_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        enable,
-  input  logic        configured,
-  input  logic        first,
+  input  logic        enable_next,
+  input  logic        first_next,
   input  logic [17:0] coefficient,
   input  logic [17:0] operand_in,
-  output logic [47:0] accumulator
+  output logic [39:0] accumulator
 );
 
   logic               lane_clk;
-  logic signed [17:0] coefficient_used;
+  logic               enable;
+  logic               first;
   logic signed [17:0] operand;
   logic signed [35:0] product;
-  logic signed [47:0] product_wide;
+  logic signed [39:0] product_wide;
+
+  // Keep the lane's own copy of the step decodes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      first <= 1'b0;
+    end else begin
+      enable <= enable_next;
+      first <= first_next;
+    end
+  end
 
   sws_clock_gate u_gate (
     .clk    (clk),
@@ -24,18 +35,16 @@ module sws_mac_lane (
     .gclk   (lane_clk)
   );
 
-  // Zero the coefficient until the first swap
-  assign coefficient_used = configured ? coefficient : 18'd0;
-  assign product_wide = {{12{product[35]}}, product};
+  assign product_wide = 40'(product);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand <= 18'sd0;
       product <= 36'sd0;
-      accumulator <= 48'd0;
+      accumulator <= 40'd0;
     end else begin
       operand <= operand_in;
-      product <= coefficient_used * operand;
+      product <= sws_pkg::multiply18(coefficient, operand);
       accumulator <= first ? product_wide : accumulator + product_wide;
     end
   end

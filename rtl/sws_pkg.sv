@@ -21,8 +21,6 @@ package sws_pkg;
   localparam logic [7:0] SOURCE_NODE_READ = 8'd52;
   localparam logic [7:0] NODE_READ_LAST = 8'd59;
   localparam logic [7:0] LEG_TERM_LOAD = 8'd46;
-  localparam logic [7:0] SOURCE_TERM_LOAD = 8'd54;
-  localparam logic [7:0] TERM_LOAD_LAST = 8'd61;
   localparam logic [7:0] SOURCE_DEADLINE = 8'd53;
 
   // solve, cycles 63 to 140
@@ -55,30 +53,61 @@ package sws_pkg;
   localparam logic [6:0] LEG_NODE_WORD = 7'd40;
   localparam logic [6:0] SOURCE_NODE_WORD = 7'd42;
 
-  // Round to nearest at shift fraction bits, ties away from zero
-  function automatic logic signed [63:0] rnd(input logic signed [63:0] value, input int shift);
-    logic signed [63:0] half;
-    logic signed [63:0] bias;
-    half = 64'sd1 <<< (shift - 1);
-    bias = value[63] ? half - 64'sd1 : half;
-    rnd = (value + bias) >>> shift;
-  endfunction
-
-  // Saturate to 32 bits
-  function automatic logic [31:0] sat32(input logic signed [63:0] value);
-    if ((&value[63:31]) | ~(|value[63:31])) begin
-      sat32 = value[31:0];
+  // Saturate 33 bits to 32
+  function automatic logic [31:0] sat33to32(input logic signed [32:0] value);
+    if (value[32] == value[31]) begin
+      sat33to32 = value[31:0];
     end else begin
-      sat32 = value[63] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+      sat33to32 = value[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
     end
   endfunction
 
-  // Saturate to 18 bits
-  function automatic logic [17:0] sat18(input logic signed [63:0] value);
-    if ((&value[63:17]) | ~(|value[63:17])) begin
-      sat18 = value[17:0];
+  // Saturate 35 bits to 32
+  function automatic logic [31:0] sat35to32(input logic signed [34:0] value);
+    if ((&value[34:31]) | ~(|value[34:31])) begin
+      sat35to32 = value[31:0];
     end else begin
-      sat18 = value[63] ? 18'h2_0000 : 18'h1_FFFF;
+      sat35to32 = value[34] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
+  endfunction
+
+  // Saturate 37 bits to 32
+  function automatic logic [31:0] sat37to32(input logic signed [36:0] value);
+    if ((&value[36:31]) | ~(|value[36:31])) begin
+      sat37to32 = value[31:0];
+    end else begin
+      sat37to32 = value[36] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
+  endfunction
+
+  // Saturate 23 bits to 18
+  function automatic logic [17:0] sat23to18(input logic signed [22:0] value);
+    if ((&value[22:17]) | ~(|value[22:17])) begin
+      sat23to18 = value[17:0];
+    end else begin
+      sat23to18 = value[22] ? 18'h2_0000 : 18'h1_FFFF;
+    end
+  endfunction
+
+  // Multiply two 18-bit signed values with one partial product for each radix-4
+  // Booth digit of the multiplier. The sign bit of a partial product is inverted
+  // instead of extended, and the start value takes the inverted weights back out.
+  function automatic logic [35:0] multiply18(input logic [17:0] multiplicand, input logic [17:0] multiplier);
+    logic [18:0] padded;
+    logic [2:0]  digit;
+    logic        single;
+    logic        double;
+    logic [18:0] part;
+
+    padded = {multiplier, 1'b0};
+    multiply18 = 36'hA_AAAC_0000;
+    for (int i = 0; i < 9; i++) begin
+      digit = padded[2 * i +: 3];
+      single = digit[1] ^ digit[0];
+      double = (digit == 3'b100) | (digit == 3'b011);
+      part = ({19{single}} & {multiplicand[17], multiplicand}) | ({19{double}} & {multiplicand, 1'b0});
+      part = part ^ {19{digit[2]}};
+      multiply18 = multiply18 + (36'({~part[18], part[17:0]}) << (2 * i)) + (36'(digit[2]) << (2 * i));
     end
   endfunction
 

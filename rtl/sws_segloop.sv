@@ -77,7 +77,8 @@ module sws_segloop (
   logic [20:0]        slope_off;
   logic signed [20:0] slope;
   logic               slope_off_only;
-  logic signed [32:0] product;
+  logic signed [31:0] product;
+  logic signed [32:0] product_biased;
   logic               product_off_only;
   logic [25:0]        increment;
   logic               increment_off_only;
@@ -224,16 +225,18 @@ module sws_segloop (
   end
 
   // Multiply and round one segment a cycle
+  assign product_biased = 33'(product) + (product[31] ? 33'sd31 : 33'sd32);
+
   always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product <= 33'sd0;
+      product <= 32'sd0;
       product_off_only <= 1'b0;
       increment <= 26'd0;
       increment_off_only <= 1'b0;
     end else begin
       product <= slope * signed'({1'b0, duration[0]});
       product_off_only <= slope_off_only;
-      increment <= 26'(sws_pkg::rnd(64'(product), 6));
+      increment <= product_biased[31:6];
       increment_off_only <= product_off_only;
     end
   end

@@ -55,10 +55,11 @@ module sws_solver (
   logic [7:0][31:0]  leg_current;
   logic              branch_valid;
   logic [31:0]       branch_value;
-  logic [23:0]       branch_p;
-  logic [23:0]       branch_n;
+  logic [31:0]       term_value;
+  logic [4:0]        branch_p;
+  logic [4:0]        branch_n;
   logic [17:0]       operand;
-  logic [7:0][47:0]  accumulator;
+  logic [7:0][39:0]  accumulator;
 
   // voltage register ports
   logic [4:0]        node_p;
@@ -93,7 +94,6 @@ module sws_solver (
   logic [31:0]       hist_hst_data;
   logic              weight_vec_request;
   logic [7:0]        weight_vec_address;
-  logic [31:0]       weight_vec_data;
   logic              hist_vec_request;
   logic [7:0]        hist_vec_address;
   logic [2:0]        rx_mtx_request;
@@ -111,11 +111,9 @@ module sws_solver (
   logic              par_request;
   logic              par_write;
   logic [7:0]        par_address;
-  logic [63:0]       par_q;
   logic [63:0]       par_word;
   logic              hst_request;
   logic [7:0]        hst_address;
-  logic [31:0]       hst_q;
   logic [31:0]       hst_word;
   logic              vec_request;
   logic [7:0]        vec_address;
@@ -219,7 +217,6 @@ module sws_solver (
     .hst_word   (hst_word),
     .vec_request(weight_vec_request),
     .vec_address(weight_vec_address),
-    .vec_data   (weight_vec_data),
     .term_valid (branch_valid),
     .term_value (branch_value),
     .term_p     (branch_p),
@@ -263,6 +260,7 @@ module sws_solver (
     .par_request (inj_par_request),
     .par_address (inj_par_address),
     .par_word    (par_word),
+    .term_value  (term_value),
     .operand     (operand)
   );
 
@@ -272,7 +270,6 @@ module sws_solver (
     .scan_en    (scan_en),
     .cycle      (cycle),
     .active_half(active_half),
-    .configured (configured),
     .operand    (operand),
     .mtx_request(mac_mtx_request),
     .mtx_address(mac_mtx_address),
@@ -354,54 +351,54 @@ module sws_solver (
                      | ({8{hist_par_request}} & hist_par_address)
                      | ({8{rx_par_request}} & rx_par_address);
 
+  // Records read as disabled until the first swap, because the capture register
+  // keeps its reset value
   sws_sram_256x64 u_par (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .request(par_request),
-    .write  (par_write),
-    .address(par_address),
-    .data   (rx_par_data),
-    .mask   (rx_par_mask),
-    .word   (par_q)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (par_request),
+    .capture_enable(configured),
+    .write         (par_write),
+    .address       (par_address),
+    .data          (rx_par_data),
+    .mask          (rx_par_mask),
+    .word          (par_word)
   );
-
-  // Records read as disabled until the first swap
-  assign par_word = configured ? par_q : 64'd0;
 
   // Select the owner of u_hst
   assign hst_request = weight_hst_request | hist_hst_request;
   assign hst_address = ({8{weight_hst_request}} & weight_hst_address) | ({8{hist_hst_request}} & hist_hst_address);
 
+  // Histories read as zero in the first step, from the capture register's reset value
   sws_sram_256x32 u_hst (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .request(hst_request),
-    .write  (hist_hst_request),
-    .address(hst_address),
-    .data   (hist_hst_data),
-    .mask   (32'hFFFF_FFFF),
-    .word   (hst_q)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (hst_request),
+    .capture_enable(~first_step),
+    .write         (hist_hst_request),
+    .address       (hst_address),
+    .data          (hist_hst_data),
+    .mask          (32'hFFFF_FFFF),
+    .word          (hst_word)
   );
-
-  // Histories read as zero in the first step
-  assign hst_word = first_step ? 32'd0 : hst_q;
 
   // Select the owner of u_vec
   assign vec_request = weight_vec_request | hist_vec_request;
   assign vec_address = ({8{weight_vec_request}} & weight_vec_address) | ({8{hist_vec_request}} & hist_vec_address);
 
   sws_sram_256x32 u_vec (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .request(vec_request),
-    .write  (weight_vec_request),
-    .address(vec_address),
-    .data   (weight_vec_data),
-    .mask   (32'hFFFF_FFFF),
-    .word   (vec_q)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (vec_request),
+    .capture_enable(1'b1),
+    .write         (weight_vec_request),
+    .address       (vec_address),
+    .data          (term_value),
+    .mask          (32'hFFFF_FFFF),
+    .word          (vec_q)
   );
 
   // Select the owner of each matrix macro
@@ -411,40 +408,44 @@ module sws_solver (
     assign mtx_address[m] = ({8{mac_mtx_request}} & mac_mtx_address) | ({8{rx_mtx_request[m]}} & rx_mtx_address);
   end
 
+  // Coefficients read as zero until the first swap, from the capture register's reset value
   sws_sram_256x48 u_mtx0 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .request(mtx_request[0]),
-    .write  (mtx_write[0]),
-    .address(mtx_address[0]),
-    .data   (rx_mtx_data[47:0]),
-    .mask   (rx_mtx_mask[47:0]),
-    .word   (mtx_q[47:0])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (mtx_request[0]),
+    .capture_enable(configured),
+    .write         (mtx_write[0]),
+    .address       (mtx_address[0]),
+    .data          (rx_mtx_data[47:0]),
+    .mask          (rx_mtx_mask[47:0]),
+    .word          (mtx_q[47:0])
   );
 
   sws_sram_256x48 u_mtx1 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .request(mtx_request[1]),
-    .write  (mtx_write[1]),
-    .address(mtx_address[1]),
-    .data   (rx_mtx_data[95:48]),
-    .mask   (rx_mtx_mask[95:48]),
-    .word   (mtx_q[95:48])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (mtx_request[1]),
+    .capture_enable(configured),
+    .write         (mtx_write[1]),
+    .address       (mtx_address[1]),
+    .data          (rx_mtx_data[95:48]),
+    .mask          (rx_mtx_mask[95:48]),
+    .word          (mtx_q[95:48])
   );
 
   sws_sram_256x48 u_mtx2 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .request(mtx_request[2]),
-    .write  (mtx_write[2]),
-    .address(mtx_address[2]),
-    .data   (rx_mtx_data[143:96]),
-    .mask   (rx_mtx_mask[143:96]),
-    .word   (mtx_q[143:96])
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (mtx_request[2]),
+    .capture_enable(configured),
+    .write         (mtx_write[2]),
+    .address       (mtx_address[2]),
+    .data          (rx_mtx_data[143:96]),
+    .mask          (rx_mtx_mask[143:96]),
+    .word          (mtx_q[143:96])
   );
 
   // One owner for each port, and step accesses only inside a step

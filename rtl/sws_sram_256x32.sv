@@ -4,6 +4,7 @@ module sws_sram_256x32 (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        request,
+  input  logic        capture_enable,
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [31:0] data,
@@ -39,12 +40,12 @@ module sws_sram_256x32 (
     .A_BIST_BM  (32'd0)
   );
 
-  // Capture the read data next to the pins
+  // Capture the read data next to the pins, unless capture is disabled
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin
-      read_done <= enable & ~write;
+      read_done <= enable & ~write & capture_enable;
     end
   end
 

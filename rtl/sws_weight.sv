@@ -21,13 +21,12 @@ module sws_weight (
   input  logic [31:0]       hst_word,
   output logic              vec_request,
   output logic [7:0]        vec_address,
-  output logic [31:0]       vec_data,
 
-  // branch term
+  // branch term, one cycle ahead of its term register
   output logic              term_valid,
   output logic [31:0]       term_value,
-  output logic [23:0]       term_p,
-  output logic [23:0]       term_n
+  output logic [4:0]        term_p,
+  output logic [4:0]        term_n
 );
 
   logic               weight_clk;
@@ -50,12 +49,12 @@ module sws_weight (
   logic [10:0]        on_fraction_1;
   logic [4:0]         p_1;
   logic [4:0]         n_1;
-  logic [31:0]        off_value_2;
-  logic signed [44:0] blend;
+  logic signed [31:0] off_value_2;
+  logic signed [43:0] blend;
   logic [4:0]         p_2;
   logic [4:0]         n_2;
   logic               round_up;
-  logic               crossing;
+  logic signed [34:0] sum;
 
   // Read branch 4w + i in cycle 5w + 1 + i
   assign reading = (window <= 4'd7) & (phase != 3'd4);
@@ -87,16 +86,12 @@ module sws_weight (
   assign branch_type = par_word[1:0];
   assign branch_switch = par_word[7:4];
   assign history = hst_word;
-  assign history_negated = sws_pkg::sat32(-(64'(history)));
+  assign history_negated = (history == 32'sh8000_0000) ? 32'h7FFF_FFFF : 32'(-history);
   assign off_value = (branch_type == 2'd0) ? 32'd0 : (branch_type == 2'd1) ? history : history_negated;
   assign on_fraction = (branch_type == 2'd3) ? ontime[branch_switch] : 11'd0;
 
   // J_on - J_off is 2h for a negated history, except at the most negative h
   assign difference = (history == 32'sh8000_0000) ? 33'sh1_0000_0001 : {history, 1'b0};
-
-  // Round the blend by a carry into the final add
-  assign round_up = blend[9] & (~blend[44] | (blend[8:0] != 9'd0));
-  assign crossing = valid[3] & (p_2 != n_2);
 
   always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,12 +101,9 @@ module sws_weight (
       p_1 <= 5'd0;
       n_1 <= 5'd0;
       off_value_2 <= 32'd0;
-      blend <= 45'sd0;
+      blend <= 44'sd0;
       p_2 <= 5'd0;
       n_2 <= 5'd0;
-      term_value <= 32'd0;
-      term_p <= 24'd0;
-      term_n <= 24'd0;
     end else begin
       off_value_1 <= off_value;
       difference_1 <= difference;
@@ -124,19 +116,22 @@ module sws_weight (
       blend <= difference_1 * signed'({1'b0, on_fraction_1});
       p_2 <= p_1;
       n_2 <= n_1;
-
-      // Round and add
-      term_value <= sws_pkg::sat32(64'(signed'(off_value_2)) + 64'(blend >>> 10) + 64'(round_up));
-      term_p <= crossing ? sws_pkg::node_select(p_2) : 24'd0;
-      term_n <= crossing ? sws_pkg::node_select(n_2) : 24'd0;
     end
   end
 
-  // Write J and apply its term in cycle a + 5
-  assign term_valid = valid[4];
+  // Round the blend by a carry into the final add
+  assign round_up = blend[9] & (~blend[43] | (blend[8:0] != 9'd0));
+  assign sum = 35'(off_value_2) + 35'(signed'(blend[43:10])) + 35'(round_up);
+
+  // Hand J to the term register in cycle a + 4
+  assign term_valid = valid[3];
+  assign term_value = sws_pkg::sat35to32(sum);
+  assign term_p = p_2;
+  assign term_n = n_2;
+
+  // Write J from the term register in cycle a + 5
   assign branch_done = {window[2:0] - 3'd1, phase[1:0]};
   assign vec_request = valid[4];
   assign vec_address = {step_half, 2'b00, branch_done};
-  assign vec_data = term_value;
 
 endmodule

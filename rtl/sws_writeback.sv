@@ -6,7 +6,7 @@ module sws_writeback (
   input  logic [7:0]        cycle,
 
   // results of the pass
-  input  logic [7:0][47:0]  accumulator,
+  input  logic [7:0][39:0]  accumulator,
 
   // read ports
   input  logic [4:0]        node_p,
@@ -18,14 +18,17 @@ module sws_writeback (
 );
 
   logic [23:0][31:0] voltage;
-  logic [7:0][63:0]  shifted;
+  logic [7:0][40:0]  biased;
   logic [7:0][31:0]  rounded;
   logic [2:0]        pass_final;
+  logic [23:0]       select_p;
+  logic [23:0]       select_n;
+  logic [23:0]       select_frame;
 
   // Round and saturate the eight rows of a pass
   for (genvar l = 0; l < sws_pkg::LANES; l++) begin : g_round
-    assign shifted[l] = sws_pkg::rnd(64'(signed'(accumulator[l])), 4);
-    assign rounded[l] = sws_pkg::sat32(shifted[l]);
+    assign biased[l] = 41'(signed'(accumulator[l])) + (accumulator[l][39] ? 41'sd7 : 41'sd8);
+    assign rounded[l] = sws_pkg::sat37to32(biased[l][40:4]);
   end
 
   assign pass_final[0] = cycle == sws_pkg::PASS0_FINAL;
@@ -55,9 +58,22 @@ module sws_writeback (
     assign voltage[8 * p +: 8] = rows;
   end
 
-  // Node 0 and nodes above 24 read as ground
-  assign voltage_p = ((node_p != 5'd0) & (node_p <= 5'd24)) ? voltage[node_p - 5'd1] : 32'd0;
-  assign voltage_n = ((node_n != 5'd0) & (node_n <= 5'd24)) ? voltage[node_n - 5'd1] : 32'd0;
-  assign voltage_frame = voltage[frame_index];
+  // Read through one-hot selects, node 0 and nodes above 24 read as ground
+  assign select_p = sws_pkg::node_select(node_p);
+  assign select_n = sws_pkg::node_select(node_n);
+  for (genvar j = 0; j < sws_pkg::NODES; j++) begin : g_frame
+    assign select_frame[j] = frame_index == 5'(j);
+  end
+
+  always_comb begin
+    voltage_p = 32'd0;
+    voltage_n = 32'd0;
+    voltage_frame = 32'd0;
+    for (int j = 0; j < sws_pkg::NODES; j++) begin
+      voltage_p = voltage_p | ({32{select_p[j]}} & voltage[j]);
+      voltage_n = voltage_n | ({32{select_n[j]}} & voltage[j]);
+      voltage_frame = voltage_frame | ({32{select_frame[j]}} & voltage[j]);
+    end
+  end
 
 endmodule

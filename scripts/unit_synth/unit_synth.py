@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Synthesize RTL modules one at a time and time them at the slow corner."""
 
+import argparse
 import os
 import re
 import subprocess
@@ -8,7 +9,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-OUT = ROOT / "build" / "rtl" / "unit_synth"
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 STDCELL_LIB = PDK / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
 SRAM_LIBS = sorted((PDK / "sg13g2_sram" / "lib").glob("RM_IHPSG13_1P_256x*_c2_bm_bist_slow_1p08V_125C.lib"))
@@ -25,9 +25,9 @@ UNCERTAINTY_NS = 0.25
 DERATE = 1.05
 
 
-def rtl_files():
-    files = sorted((ROOT / "rtl").glob("*.sv"))
-    package = ROOT / "rtl" / "sws_pkg.sv"
+def rtl_files(rtl):
+    files = sorted(rtl.glob("*.sv"))
+    package = rtl / "sws_pkg.sv"
     files.remove(package)
     return [package] + files
 
@@ -41,14 +41,14 @@ def run(command, log):
         sys.exit(f"unit_synth: {command[0]} failed, see {log}")
 
 
-def synthesize(module, work):
+def synthesize(module, work, rtl):
     netlist = work / f"{module}.v"
     constraints = work / "abc.constr"
     constraints.write_text("set_driving_cell sg13g2_buf_4\nset_load 6.0\n")
     dont_use = " ".join(f"-dont_use {cell}" for cell in DONT_USE)
     liberty_reads = [f"read_liberty -lib {lib}" for lib in [STDCELL_LIB] + SRAM_LIBS]
     script = "\n".join(liberty_reads + [
-        "read_slang --ignore-assertions --top {} {}".format(module, " ".join(str(f) for f in rtl_files())),
+        "read_slang --ignore-assertions --top {} {}".format(module, " ".join(str(f) for f in rtl_files(rtl))),
         f"hierarchy -check -top {module}",
         f"synth -flatten -booth -top {module} -extra-map {ADDER_MAP}",
         f"dfflibmap -liberty {STDCELL_LIB} {dont_use}",
@@ -122,16 +122,20 @@ def summarize(module, stat, timing):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: scripts/unit_synth/unit_synth.py MODULE [MODULE ...]")
-    for module in sys.argv[1:]:
-        work = OUT / module
+    parser = argparse.ArgumentParser()
+    parser.add_argument("modules", nargs="+", metavar="MODULE")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "rtl" / "unit_synth")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    args = parser.parse_args()
+    out = args.out.resolve()
+    for module in args.modules:
+        work = out / module
         work.mkdir(parents=True, exist_ok=True)
         print(f"unit_synth: {module}", flush=True)
-        netlist = synthesize(module, work)
+        netlist = synthesize(module, work, args.rtl.resolve())
         timing = time_netlist(module, netlist, work)
         summary = summarize(module, (work / "stat.txt").read_text(), timing)
-        (OUT / f"{module}.txt").write_text(summary)
+        (out / f"{module}.txt").write_text(summary)
         print(summary, end="", flush=True)
 
 
