@@ -31,7 +31,11 @@ bench:
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
--include flow/flow.mk
+include flow/flow.mk
+
+# Everything CI runs, in about 20 minutes
+ci: model-test vectors-check bench-ci flow-ci
+	@echo "ci: passed"
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,161 @@
+# Physical flow of sws_solver
+
+include flow/sws_solver/config.mk
+
+FLOW_OUT ?= build/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+export FLOW_BLOCK_DIR FLOW_OUT FLOW_SDC NUM_CORES PYTHON
+
+FLOW_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))')
+FLOW_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["inc"]))')
+FLOW_STAMPS := $(FLOW_OUT)/stamps
+FLOW_REPORTS := $(FLOW_OUT)/reports
+FLOW_LOGS := $(FLOW_OUT)/logs
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_SDC)
+FLOW_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Stage inputs, hashed by content
+SYNTH_INPUTS := $(FLOW_DESIGN_JSON) $(FLOW_RTL) flow/lib/synth.tcl $(FLOW_BLOCK_DIR)/setup.tcl
+FLOORPLAN_INPUTS := $(FLOW_OUT)/1_synth.v flow/lib/floorplan.tcl flow/die_size.py $(FLOW_LIB) \
+  $(FLOW_BLOCK_DIR)/floorplan.tcl $(FLOW_BLOCK_DIR)/pins.tcl
+PDN_INPUTS := $(FLOW_OUT)/2_floorplan.odb flow/lib/pdn.tcl $(FLOW_LIB) $(FLOW_BLOCK_DIR)/pdn.tcl
+GPL_INPUTS := $(FLOW_OUT)/3_pdn.odb flow/lib/gpl.tcl $(FLOW_LIB) $(FLOW_BLOCK_DIR)/pins.tcl
+PLACE_INPUTS := $(FLOW_OUT)/4_gpl.odb flow/lib/place.tcl $(FLOW_LIB) $(FLOW_BLOCK_DIR)/clock.tcl
+CTS_INPUTS := $(FLOW_OUT)/5_place.odb flow/lib/cts.tcl $(FLOW_LIB) $(FLOW_BLOCK_DIR)/clock.tcl
+GRT_INPUTS := $(FLOW_OUT)/6_cts.odb flow/lib/grt.tcl $(FLOW_LIB)
+ROUTE_INPUTS := $(FLOW_OUT)/7_grt.odb flow/lib/route.tcl $(FLOW_LIB)
+FINAL_INPUTS := $(FLOW_OUT)/8_route.odb flow/lib/final.tcl $(FLOW_LIB)
+GDS_INPUTS := $(FLOW_OUT)/9_final.def flow/lib/gds.py $(FLOW_BLOCK_DIR)/setup.tcl
+
+# Run one OpenROAD stage with its log
+define flow_stage
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	if ! $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1; then \
+	  tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; fi; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: synth floorplan pdn gpl place cts grt route final gds eco flow-ci flow-ci-checks flow-ci-fault check-floorplan check-floorplan-fault flow-force
+flow-force:
+
+$(FLOW_STAMPS)/synth.sha: flow-force
+	@$(PYTHON) flow/stamp.py $@ $(SYNTH_INPUTS) CLOCK_PERIOD_NS=$(FLOW_CLOCK_PERIOD_NS)
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_OUT)/1_synth.v flow-force
+	@$(PYTHON) flow/stamp.py $@ $(FLOORPLAN_INPUTS)
+$(FLOW_STAMPS)/pdn.sha: $(FLOW_OUT)/2_floorplan.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(PDN_INPUTS)
+$(FLOW_STAMPS)/gpl.sha: $(FLOW_OUT)/3_pdn.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(GPL_INPUTS)
+$(FLOW_STAMPS)/place.sha: $(FLOW_OUT)/4_gpl.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_INPUTS)
+$(FLOW_STAMPS)/cts.sha: $(FLOW_OUT)/5_place.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(CTS_INPUTS)
+$(FLOW_STAMPS)/grt.sha: $(FLOW_OUT)/6_cts.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(GRT_INPUTS)
+$(FLOW_STAMPS)/route.sha: $(FLOW_OUT)/7_grt.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(ROUTE_INPUTS)
+$(FLOW_STAMPS)/final.sha: $(FLOW_OUT)/8_route.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(FINAL_INPUTS)
+$(FLOW_STAMPS)/gds.sha: $(FLOW_OUT)/9_final.def flow-force
+	@$(PYTHON) flow/stamp.py $@ $(GDS_INPUTS)
+
+# Synthesis
+$(FLOW_OUT)/1_synth.v: $(FLOW_STAMPS)/synth.sha
+	@mkdir -p $(FLOW_OUT)/synth $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: synth started"
+	@start=$$(date +%s); \
+	if ! TMPDIR=/tmp RTL_FILES="$(FLOW_RTL)" RTL_INCLUDES="$(FLOW_INCLUDES)" CLOCK_PERIOD_NS=$(FLOW_CLOCK_PERIOD_NS) \
+	  $(YOSYS) -c flow/lib/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1; then \
+	  tail -n 30 $(FLOW_LOGS)/synth.log; echo "flow: synth failed"; exit 1; fi; \
+	echo "flow: synth done in $$(( $$(date +%s) - start )) s"
+	$(PYTHON) flow/unit_cells.py $@ --liberty $(FLOW_CELL_LIBS) --title "Cells by unit after synthesis ($@)" > $(FLOW_REPORTS)/synth_units.txt
+	@tail -n 1 $(FLOW_REPORTS)/synth_units.txt
+
+# Floorplan, power grid and placement
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(call flow_stage,floorplan)
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha
+	$(call flow_stage,pdn)
+$(FLOW_OUT)/4_gpl.odb: $(FLOW_STAMPS)/gpl.sha
+	$(call flow_stage,gpl)
+$(FLOW_OUT)/5_place.odb: $(FLOW_STAMPS)/place.sha
+	$(call flow_stage,place)
+	$(PYTHON) flow/unit_cells.py $(FLOW_OUT)/5_place.v --liberty $(FLOW_CELL_LIBS) --title "Cells by unit after placement ($(FLOW_OUT)/5_place.v)" > $(FLOW_REPORTS)/place_units.txt
+	@cat $(FLOW_REPORTS)/5_place.slack.txt
+
+# Clock tree, routing and GDS
+$(FLOW_OUT)/6_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(call flow_stage,cts)
+$(FLOW_OUT)/7_grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(call flow_stage,grt)
+$(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sha
+	$(call flow_stage,route)
+$(FLOW_OUT)/9_final.odb $(FLOW_OUT)/9_final.def: $(FLOW_STAMPS)/final.sha
+	$(call flow_stage,final)
+$(FLOW_OUT)/$(FLOW_DESIGN).gds: $(FLOW_STAMPS)/gds.sha
+	@echo "flow: gds started"
+	$(PYTHON_EXE) flow/lib/gds.py --def $(FLOW_OUT)/9_final.def --out $@ > $(FLOW_LOGS)/gds.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }
+	@echo "flow: wrote $@"
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+gpl: $(FLOW_OUT)/4_gpl.odb
+place: $(FLOW_OUT)/5_place.odb
+cts: $(FLOW_OUT)/6_cts.odb
+grt: $(FLOW_OUT)/7_grt.odb
+route: $(FLOW_OUT)/8_route.odb
+final: $(FLOW_OUT)/9_final.odb
+gds: $(FLOW_OUT)/$(FLOW_DESIGN).gds
+
+# Timing ECO round on the routed database, started from ECO_START (default 9_final)
+eco: $(FLOW_OUT)/9_final.odb
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_LIB_DIR=flow/lib $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco.log; exit 1; }
+	@cat $(FLOW_REPORTS)/eco_before.slack.txt $(FLOW_REPORTS)/eco_after.slack.txt
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_OUT)/4_gpl.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_OUT)/2_floorplan.def --placed $(FLOW_OUT)/4_gpl.def
+
+# The check must fail on a placed DEF with a flipped macro and a moved pin
+check-floorplan-fault: $(FLOW_OUT)/4_gpl.odb
+	@mkdir -p $(FLOW_OUT)/faults
+	$(PYTHON) flow/floorplan_fault.py $(FLOW_OUT)/4_gpl.def $(FLOW_OUT)/faults/4_gpl_fault.def
+	@if $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_OUT)/2_floorplan.def \
+	  --placed $(FLOW_OUT)/faults/4_gpl_fault.def > $(FLOW_OUT)/faults/check.log 2>&1; then \
+	  cat $(FLOW_OUT)/faults/check.log; echo "check-floorplan-fault: the check passed a faulty DEF"; exit 1; fi
+	@grep FAIL $(FLOW_OUT)/faults/check.log
+	@echo "check-floorplan-fault: the check failed on the faulty DEF, as it must"
+
+# Constraints, macros and supplies in both modes, on the globally placed design
+flow-ci-checks: $(FLOW_OUT)/4_gpl.odb
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_CHECK_STAGE=4_gpl FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/ci_checks.tcl > $(FLOW_LOGS)/ci_func.log 2>&1 || { grep -E "check:|FAIL|Error" $(FLOW_LOGS)/ci_func.log; exit 1; }
+	@grep -E "check:" $(FLOW_LOGS)/ci_func.log
+	FLOW_CHECK_STAGE=4_gpl FLOW_SDC=$(FLOW_SHIFT_SDC) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/ci_checks.tcl > $(FLOW_LOGS)/ci_shift.log 2>&1 || { grep -E "check:|FAIL|Error" $(FLOW_LOGS)/ci_shift.log; exit 1; }
+	@grep -E "check:" $(FLOW_LOGS)/ci_shift.log
+
+# The checks must fail on constraints that leave the east link unconstrained and name a
+# missing port, on overlapping macros and on an SRAM cut off the grid
+flow-ci-fault: $(FLOW_OUT)/4_gpl.odb
+	@mkdir -p $(FLOW_OUT)/faults
+	sed -e '/e_valid e_last e_data/d' -e 's/^group_path/set_load 0.02 [get_ports e_spare]\ngroup_path/' $(FLOW_SDC) > $(FLOW_OUT)/faults/func_fault.sdc
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/ci_fault.tcl > $(FLOW_OUT)/faults/ci_fault.log 2>&1 || { tail -n 20 $(FLOW_OUT)/faults/ci_fault.log; exit 1; }
+	@if FLOW_CHECK_STAGE=faults/4_gpl_fault FLOW_SDC=$(FLOW_OUT)/faults/func_fault.sdc $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  flow/lib/ci_checks.tcl > $(FLOW_OUT)/faults/ci_checks.log 2>&1; then \
+	  echo "flow-ci-fault: the checks passed a faulty design"; exit 1; fi
+	@grep "^FAIL:" $(FLOW_OUT)/faults/ci_checks.log
+	@for kind in unmatched unconstrained overlap "supply VDD"; do \
+	  grep -q "^FAIL: .*$$kind" $(FLOW_OUT)/faults/ci_checks.log || { echo "flow-ci-fault: no failure for $$kind"; exit 1; }; done
+	@echo "flow-ci-fault: the checks failed on each planted fault, as they must"
+
+flow-ci: flow-ci-checks flow-ci-fault check-floorplan check-floorplan-fault
+	$(SIGNOFF) run $(FLOW_SIGNOFF) -j $(NUM_CORES) --early $(FLOW_OUT)/4_gpl.odb --out build/signoff-early

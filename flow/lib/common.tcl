@@ -1,0 +1,123 @@
+# Shared stage setup
+
+set flow_lib_dir [file dirname [file normalize [info script]]]
+source $::env(FLOW_BLOCK_DIR)/setup.tcl
+source $flow_lib_dir/scan.tcl
+set out_dir $::env(FLOW_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(NUM_CORES)
+
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::sram_masters {
+    read_lef [sram_view $master lef]
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+}
+
+proc load_stage {name} {
+  read_views
+  read_db $::out_dir/$name.odb
+  read_constraints
+}
+
+# Run a repair with scan_en free of its functional case analysis. The resizer leaves
+# a constant net unbuffered, and the shift paths into SCD need hold repair too (hold
+# does not depend on the period, so the functional clock serves for shift).
+proc with_scan_enable_free {script} {
+  set enable [get_ports $::scan_enable_port]
+  unset_case_analysis $enable
+  uplevel 1 $script
+  set_case_analysis 0 $enable
+}
+
+proc repair_hold {} {
+  with_scan_enable_free {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
+}
+
+# Remove strings of rebuffer cells that setup repair leaves on a side path, where
+# each one only drives the next. Name them: remove_buffers with no names strips every buffer.
+proc remove_buffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} continue
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+  puts "repair: removing [llength $chained] chained rebuffer cells"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
+
+proc save_stage {name {def 0}} {
+  write_db $::out_dir/$name.odb
+  if {$def} {
+    write_def $::out_dir/$name.def
+  }
+  puts "saved $::out_dir/$name.odb"
+}
+
+proc report_stage {name} {
+  set file $::report_dir/$name.timing.txt
+  report_worst_slack -max -digits 3 > $file
+  report_tns -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $file
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $file
+  report_design_area >> $file
+  puts "wrote $file"
+}
+
+# Slack of every path group at each corner, as one line a group
+proc report_groups {name} {
+  set file [open $::report_dir/$name.slack.txt w]
+  puts $file [format "%-6s %-14s %10s %10s" corner group setup_ns hold_ns]
+  foreach corner {slow fast} {
+    foreach group [sta::path_group_names] {
+      if {$group in {unconstrained {path delay}}} continue
+      set setup [path_group_slack $group max $corner]
+      set hold [path_group_slack $group min $corner]
+      puts $file [format "%-6s %-14s %10s %10s" $corner $group $setup $hold]
+    }
+  }
+  set slow [sta::find_scene slow]
+  puts $file [format "wns_slow_ns %.3f" [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
+  puts $file [format "tns_slow_ns %.3f" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+  puts $file [format "hold_worst_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd min]}]]
+  close $file
+  puts "wrote $::report_dir/$name.slack.txt"
+}
+
+proc path_group_slack {group side corner} {
+  set paths [find_timing_paths -path_group [list $group] -path_delay $side -scenes $corner -group_path_count 1]
+  if {![llength $paths]} { return "-" }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} { return $site }
+  }
+  error "no CoreSite in the libraries"
+}

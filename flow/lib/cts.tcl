@@ -1,0 +1,39 @@
+# Clock tree stage
+source [file join [file dirname [info script]] common.tcl]
+load_stage 5_place
+set_dont_use $dont_use_cells
+source $::env(FLOW_BLOCK_DIR)/clock.tcl
+estimate_parasitics -placement
+
+# Build the register tree without the SRAMs, then clock the SRAMs early
+detach_sram_clocks
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
+  -sink_clustering_max_diameter $tree_cluster_diameter \
+  -distance_between_buffers $tree_buffer_distance -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_sram_clocks
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $report_dir/6_cts.skew.txt
+report_clock_latency -digits 3 >> $report_dir/6_cts.skew.txt
+
+# Repair setup and hold against the propagated clock
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains
+repair_hold
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 6_cts
+report_groups 6_cts
+save_stage 6_cts

@@ -1,0 +1,94 @@
+# sws_solver block settings
+
+set design_top sws_solver
+set clock_port clk
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+set corner_suffix(typ) typ_1p20V_25C
+set sram_suffix(slow) slow_1p08V_125C
+set sram_suffix(fast) fast_1p32V_m55C
+set sram_suffix(typ) typ_1p20V_25C
+
+# Take macro views from the kit's SRAM folder. The flow platform's copies of the
+# 256x48 and 256x64 Liberty give A_DOUT a max_capacitance of "6.4e-14" pF, which
+# stops the resizer (RSZ-0169); the kit's give 0.064 pF.
+proc sram_view {master kind {corner ""}} {
+  switch $kind {
+    lef { set names [list lef/$master.lef] }
+    gds { set names [list gds/$master.gds] }
+    lib { set names [list lib/${master}_$::sram_suffix($corner).lib] }
+  }
+  foreach folder [list $::sram_dir $::platform_dir] {
+    set path [file join $folder [lindex $names 0]]
+    if {[file exists $path]} { return $path }
+  }
+  error "no $kind view of $master"
+}
+
+proc corner_libs {corner} {
+  set libs [list $::platform_dir/lib/sg13g2_stdcell_$::corner_suffix($corner).lib]
+  foreach master $::sram_masters { lappend libs [sram_view $master lib $corner] }
+  return $libs
+}
+
+# Synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set target_utilization 0.54
+set die_aspect 1.6
+set core_margin 7.56
+set macro_halo 20.0
+set macro_channel 20.0
+set operand_channel 40.0
+set front_end_share 0.40
+set macro_rows {
+  north {u_ts u_mtx0 u_mtx1}
+  middle {u_par u_mtx2}
+  south {u_hst u_vec}
+}
+set macro_orientation {u_ts R0 u_mtx0 R0 u_mtx1 R0 u_par R0 u_mtx2 MX u_hst MX u_vec MX}
+set macro_channels {{u_mtx0 u_mtx1} {u_par u_mtx2} {u_hst u_vec}}
+set pin_keepout 30.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_equivalents {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+# Placement
+set place_density 0.70
+set setup_margin 0.1
+set hold_margin 0.03
+
+# Clock tree
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_size 8
+set tree_cluster_diameter 60
+set tree_buffer_distance 100
+set sram_clock_advance 0.5
+
+# Routing
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

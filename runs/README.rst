@@ -1,0 +1,52 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table gives its main
+figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps of setup
+uncertainty, from placement parasitics before the clock tree (ideal clocks, the SRAM clock pins
+0.5 ns early). Hold is the worst of the slow and fast corners. Area is the standard-cell area
+of the stage, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01_unit_synthesis
+     - 6e05eeb
+     - unit synthesis
+     - +3.249 (loop core), +1.520 (lane)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 641, 2,700
+     - 6,623, 30,217
+   * - r02_first_placement
+     - 6e05eeb
+     - placement
+     - -1.257
+     - -833.2
+     - +0.086
+     - not run
+     - not run
+     - 57,517 synthesized
+     - 747,800 synthesized
+   * - r03_short_paths
+     - 5fcaffe
+     - placement
+     - -0.482
+     - -224.2
+     - +0.029
+     - not run
+     - not run
+     - 59,408
+     - 813,439
