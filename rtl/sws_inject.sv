@@ -51,12 +51,6 @@ module sws_inject (
 
   logic [31:0]        sum_p;
   logic [31:0]        sum_n;
-  logic [16:0]        low_p;
-  logic [16:0]        high_p0;
-  logic [16:0]        high_p1;
-  logic [16:0]        low_n;
-  logic [16:0]        high_n0;
-  logic [16:0]        high_n1;
   logic [31:0]        less_p;
   logic [31:0]        more_n;
 
@@ -141,15 +135,8 @@ module sws_inject (
     end
   end
 
-  // Add in two halves, the upper half for both carries
-  assign low_p = {1'b0, sum_p[15:0]} + {1'b0, ~term_value[15:0]} + 17'd1;
-  assign high_p0 = {sum_p[31], sum_p[31:16]} + {~term_value[31], ~term_value[31:16]};
-  assign high_p1 = {sum_p[31], sum_p[31:16]} + {~term_value[31], ~term_value[31:16]} + 17'd1;
-  assign low_n = {1'b0, sum_n[15:0]} + {1'b0, term_value[15:0]};
-  assign high_n0 = {sum_n[31], sum_n[31:16]} + {term_value[31], term_value[31:16]};
-  assign high_n1 = {sum_n[31], sum_n[31:16]} + {term_value[31], term_value[31:16]} + 17'd1;
-  assign less_p = sws_pkg::sat33to32({low_p[16] ? high_p1 : high_p0, low_p[15:0]});
-  assign more_n = sws_pkg::sat33to32({low_n[16] ? high_n1 : high_n0, low_n[15:0]});
+  assign less_p = sws_pkg::sat33to32(33'(signed'(sum_p)) - 33'(signed'(term_value)));
+  assign more_n = sws_pkg::sat33to32(33'(signed'(sum_n)) + 33'(signed'(term_value)));
 
   // Clear every node in cycle 1 and apply one term a cycle. The clear and the
   // operand reads write more_n and less_p of a zero term, that is zero and the
