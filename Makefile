@@ -33,6 +33,10 @@ bench-ci:
 
 include flow/flow.mk
 
+# Whole flow to GDS and the full sign-off
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
 # Everything CI runs, in about 20 minutes
 ci: model-test vectors-check bench-ci flow-ci
 	@echo "ci: passed"

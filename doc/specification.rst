@@ -534,7 +534,9 @@ Floorplan
 The die is a rectangle 1.6 times as wide as it is high, sized for 54% utilization of standard
 cells and macros over the core. The seven macros cover 0.433 mm2. With the planned 0.60 mm2 of
 standard cells, the core is (0.433 + 0.60) / 0.54 = 1.91 mm2, which gives about 1,750 by
-1,090 um. The outline is fixed from the first synthesis.
+1,090 um. The outline is fixed from the synthesis of the trial netlist, which gave 0.722 mm2
+of cells: the core is (0.433 + 0.722) / 0.54 = 2.14 mm2, 1,854.24 by 1,152.90 um, and the die
+with its 7.56 um margin 1,869.36 by 1,168.02 um (run r05).
 
 The SRAM pins all lie on the macro's long bottom edge. Macros in the north row are placed R0
 (pins facing south) and macros in the south row MX (pins facing north). In the middle row u_par

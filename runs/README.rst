@@ -50,3 +50,23 @@ of the stage, macros excluded.
      - not run
      - 59,408
      - 813,439
+   * - r04_carry_select (split alone)
+     - a204052
+     - placement
+     - -7.837
+     - -3,851.7
+     - +0.087
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - r05_trial_placement
+     - 2d7d365
+     - placement
+     - -0.131
+     - -8.406
+     - +0.023
+     - not run
+     - not run
+     - 59,343
+     - 811,231

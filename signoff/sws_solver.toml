@@ -1,6 +1,11 @@
 include = "signoff/sws_solver.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/sws_solver.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

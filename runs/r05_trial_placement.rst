@@ -1,0 +1,55 @@
+r05 trial placement
+===================
+
+This is the placement that the trial netlist reached, from a clean build folder with the files
+of commit 2d7d365 (``make place FLOW_OUT=build/lead/flow4 NUM_CORES=8``, 25 minutes). The RTL
+is that of r03. Between r03 and this run only the block's settings and power-grid files
+(``flow/sws_solver/setup.tcl`` and ``pdn.tcl``) changed, and the difference of those two files
+was not recorded separately, so this record does not say which setting moved the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r03
+     - r05
+   * - WNS, slow corner (ns)
+     - -0.482
+     - -0.131
+   * - TNS, slow corner (ns)
+     - -224.2
+     - -8.406
+   * - Failing endpoints
+     - 782
+     - 287
+   * - Worst hold, slow and fast (ns)
+     - +0.029
+     - +0.023
+   * - segment_loop setup slack, slow (ns)
+     - +0.365
+     - +0.680
+   * - Cells after synthesis
+     - 52,626
+     - 52,626
+   * - Cells after placement
+     - 59,408
+     - 59,343
+   * - Utilization after placement
+     - 58%
+     - 58%
+
+The die is 1,869.36 by 1,168.02 um (1.60:1), sized for 54.0% utilization of the synthesized
+cells (0.722 mm2) and the macros (0.433 mm2). The failing endpoints are 5 in the history
+multiplier (worst -0.131 ns) and 282 in the injection adders (worst -0.098 ns)::
+
+    u_hist.coefficient_2[13]$_DFF_PN0_ -> u_hist.product_low_3[29]$_DFF_PN0_   slack -0.131
+
+The trial target of 5% of the period (WNS of -0.375 ns or better) is met. One slew violation is
+left, on ``u_ts.u_ram/A_ADDR[6]`` (0.66 ns against the macro's 0.60 ns limit), which the clock
+tree stage's repair must clear. The placement picture in ``doc/images/placement.png`` comes from
+this run. Seven of the eight lanes lie in the lane band between the north and middle macro rows,
+and one lane was placed in the south-east corner of the front-end band, below u_mtx2, where its
+coefficient and operand wires are long. No fence holds the lanes yet.
+
+Not run: clock tree, routing and every check after placement. The figures rest on placement
+parasitics and ideal clocks with the SRAM clock pins modelled 0.5 ns early.
