@@ -41,7 +41,7 @@ state column says what has been run so far, and from which run.
        run at full rate.
      - bench run ``early`` (marker held to cycle 200, edges held to cycle 40, checked at the
        ports), the RTL's one-user assertion on every SRAM port, ``FIGURE step_cycles``
-     - passes: bench run early, RTL assertions, step_cycles 200 (make bench-ci, commit 2d7d365)
+     - passes: bench run early, RTL assertions, step_cycles 200 (make bench-ci, commit 56d3ecf)
    * - R3
      - A marker right after reset makes the front end read u_hst, which holds unknown data after
        power-up and old histories after a reset in traffic. Steps before the first commit read
@@ -52,7 +52,7 @@ state column says what has been run so far, and from which run.
        entry. Configuration does not survive reset.
      - bench run ``reset`` (reset inside packets and in mid-frame, then a marker in the first
        cycle after release, against the model); the four-state Icarus run after reset
-     - bench run reset passes (commit 2d7d365); the four-state Icarus run is not written yet
+     - bench run reset passes (commit 56d3ecf); the four-state Icarus run is not written yet
    * - R4
      - With 6 lanes the step ran past cycle 199 and collided with the next front end on u_hst
        and u_par.
@@ -61,7 +61,7 @@ state column says what has been run so far, and from which run.
        the step's last access at cycle 175.
      - the RTL's assertion that no step access falls after cycle 199; ``FIGURE step_cycles`` of
        the ``workload`` run
-     - passes: RTL assertion in every run, step_cycles 200 (commit 2d7d365)
+     - passes: RTL assertion in every run, step_cycles 200 (commit 56d3ecf)
    * - R5
      - A load right after a commit overwrote the shadow half that was about to become active. A
        partial load after two commits activated words from two commits back.
@@ -69,7 +69,7 @@ state column says what has been run so far, and from which run.
      - A configuration packet between a commit and its swap sets error 5 and writes nothing. A
        load before a commit must write every word of the memories it targets.
      - bench run ``commit`` (load, commit and load in one step; a partial load after two commits)
-     - passes: bench run commit (commit 2d7d365)
+     - passes: bench run commit (commit 56d3ecf)
    * - R6
      - A 32-word parameter packet started late in a step had too few free write cycles before
        cycle 200 and pushed the next marker several cycles later.
@@ -78,7 +78,7 @@ state column says what has been run so far, and from which run.
        and the latest start of a packet (cycle 135 for 32 parameter words, 167 for 32 matrix
        words).
      - bench run ``workload`` with a 32-word packet in every step, ``FIGURE step_cycles``
-     - passes: step_cycles 200 with packets at the latest start (commit 2d7d365)
+     - passes: step_cycles 200 with packets at the latest start (commit 56d3ecf)
    * - R7
      - The cell budget left out the clock, scan-enable and reset trees under IHP's fanout limit
        of 8 and the SRAM input hold, and the SRAM read path used too little setup.
@@ -94,7 +94,7 @@ state column says what has been run so far, and from which run.
      - A marker packet is always completed by count. A source accepted after the cycle that uses
        it sets error 6 and the step uses zero for it.
      - bench run ``gap``
-     - passes: bench run gap (commit 2d7d365)
+     - passes: bench run gap (commit 56d3ecf)
    * - R9
      - A commit swaps both memories. A load of the matrix alone followed by a commit activates a
        parameter half that was never written, and the first commit after reset with only the
@@ -104,7 +104,7 @@ state column says what has been run so far, and from which run.
        commit. The block cannot detect a partial image, so this is a rule for the sender.
      - bench run ``commit`` loads both images before each commit and checks a partial load after
        two commits against the model
-     - passes: bench run commit (commit 2d7d365)
+     - passes: bench run commit (commit 56d3ecf)
    * - R10
      - The interface gave three readings of w_ready between packets, which put a marker after a
        payload word at cycle 200 or 201, and the latest packet starts fitted only one reading.
@@ -113,7 +113,7 @@ state column says what has been run so far, and from which run.
        and the latest 32-word starts are cycles 167 (matrix) and 135 (parameters).
      - bench run ``workload`` checks every acceptance cycle at the ports and prints
        ``FIGURE step_cycles``
-     - passes: bench run workload (commit 2d7d365)
+     - passes: bench run workload (commit 56d3ecf)
    * - R11
      - Edges of the next step are accepted from cycle 40, while the segment loop uses switch 15's
        count and start level up to cycle 42. A single register set per switch would corrupt
@@ -123,14 +123,14 @@ state column says what has been run so far, and from which run.
        and the running set is frozen for the step. An edge's u_ts half is fixed when it is
        accepted.
      - bench runs ``early`` and ``workload`` (edges accepted from cycle 40 in every step)
-     - passes: bench runs early and workload (commit 2d7d365)
+     - passes: bench runs early and workload (commit 56d3ecf)
    * - R12
      - The weighting formula gave J = -h for a disabled branch, while the text said J = 0.
      - medium
      - The formula now reads J = 0 for type 0.
      - bench run ``random`` (disabled branches with non-zero histories are in the model's
        circuits)
-     - passes: bench run random (commit 2d7d365)
+     - passes: bench run random (commit 56d3ecf)
    * - R13
      - u_vec no longer holds the injection and node-voltage vectors that the requirements list
        for it, and the change table did not say so.
@@ -144,7 +144,7 @@ state column says what has been run so far, and from which run.
      - low
      - The format is Q4.16.
      - model tests of the slope field
-     - passes: model tests (commit 2d7d365)
+     - passes: model tests (commit 56d3ecf)
    * - R15
      - The timing of a status clear was not given, so a clear right after an error had no defined
        outcome.
@@ -152,7 +152,7 @@ state column says what has been run so far, and from which run.
      - A clear takes effect in the second cycle after it is accepted, like an error, so updates
        keep the order of the words.
      - bench run ``errors``
-     - passes: bench run errors (commit 2d7d365)
+     - passes: bench run errors (commit 56d3ecf)
    * - R16
      - scan_out was said to be low in functional mode, which is false once the chains are
        stitched.

@@ -61,7 +61,7 @@ of the stage, macros excluded.
      - not recorded
      - not recorded
    * - r05_trial_placement
-     - 2d7d365
+     - 56d3ecf
      - placement
      - -0.131
      - -8.406

@@ -42,7 +42,7 @@ end of the block, between the receiver and the on-time extractor, and its nets b
      - +0.105
      - +0.087
 
-The split was reverted (commit 2d7d365). The cause of the spreading was not found: the flow
+The split was reverted (commit 56d3ecf). The cause of the spreading was not found: the flow
 runs the same scripts on both netlists, and global placement is deterministic for one netlist,
 so a small change of the netlist moved the weighting unit's cells. Global placement of this
 block is sensitive to the netlist, and that is a risk for later runs. No region or fence holds

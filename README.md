@@ -15,7 +15,7 @@ receiver blue, SRAM macros dark grey.
 
 ## Targets and results
 
-Function figures come from `make bench-ci` and `signoff run --only coverage` at commit 2d7d365,
+Function figures come from `make bench-ci` and `signoff run --only coverage` at commit 56d3ecf,
 layout figures from run r05 (`make place`) at the same commit. The block has not been routed,
 so every timing figure rests on placement parasitics and ideal clocks, and it is not signed off.
 
