@@ -375,6 +375,11 @@ memory are idle, and configuration writes may use them (see below).
      - 64 to 135
      - solver, read, active half
 
+LANES sets the size of the block more than any other choice. A build with 6 lanes would take 96
+cycles to solve and would need a slot table of its own in which the last access, with every
+added stage counted, falls before cycle 200. Without such a table LANES is 8, and the trial
+placement kept 8 (run r05).
+
 Two bounds apply to later changes of the schedule: the last frame word must leave by cycle 192,
 and the last memory access must fall by cycle 199. The schedule above leaves 44 and 24 cycles.
 A stage added by timing closure must be paid for inside these margins, and the smaller one, 24

@@ -53,3 +53,67 @@ coefficient and operand wires are long. No fence holds the lanes yet.
 
 Not run: clock tree, routing and every check after placement. The figures rest on placement
 parasitics and ideal clocks with the SRAM clock pins modelled 0.5 ns early.
+
+Cells by unit
+-------------
+
+The flow counts cells by the instance path of each cell, after synthesis
+(``reports/synth_units.txt``) and after placement (``reports/place_units.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - After synthesis
+     - After placement
+     - Flip-flops
+   * - u_mac, 8 lanes and shared control
+     - 23,723
+     - 22,587
+     - 795
+   * - u_inj
+     - 6,915
+     - 6,262
+     - 888
+   * - u_wb
+     - 4,524
+     - 4,109
+     - 768
+   * - u_hist
+     - 5,711
+     - 5,438
+     - 346
+   * - u_seg with u_core
+     - 4,297
+     - 4,053
+     - 588
+   * - u_weight
+     - 3,279
+     - 3,068
+     - 177
+   * - u_ontime
+     - 2,377
+     - 2,187
+     - 624
+   * - u_rx, u_seq, u_tx
+     - 1,191
+     - 1,167
+     - 398
+   * - SRAM wrappers (capture registers)
+     - 336
+     - 1,096
+     - 289
+   * - top level, buffers and ties
+     - 273
+     - 9,376
+     - 0
+   * - total
+     - 52,626
+     - 59,343
+     - 4,873
+
+The eight lanes take 45% of the cells, as budgeted, but every unit is larger than its budget,
+and the total is 59,343 placed cells against the 36,000 of finding R7. The specification allows
+6 lanes only with a slot table of its own in which the last access falls before cycle 200 with
+the added stages counted. LANES therefore stays 8, the schedule keeps its 24-cycle margin, and the planned
+size is corrected to the measured one. The count stays an open item of finding R7.
