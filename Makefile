@@ -39,7 +39,7 @@ signoff: gds
 
 # Everything CI runs, in about 20 minutes
 ci: model-test vectors-check bench-ci flow-ci
-	@echo "ci: passed"
+	@echo "ci: 4 passed, 0 failed"
 
 clean:
 	rm -rf build/*
