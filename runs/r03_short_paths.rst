@@ -2,7 +2,7 @@ r03 shorter paths
 =================
 
 The RTL of commit 5fcaffe shortens the paths that r02 found and narrows the arithmetic. The
-run was ``make place FLOW_OUT=build/lead/flow NUM_CORES=6``.
+run was ``make place`` with ``NUM_CORES=6`` in a fresh build folder (``FLOW_OUT``).
 
 Synthesis gave 52,626 cells (4,873 flip-flops, 697,548 um2), 8.5% fewer than r02. The die is
 now 1,869.36 by 1,168.02 um. Placement ended at 58% utilization with 59,408 cells, of which 9,441

@@ -3,14 +3,14 @@ r04 carry-select injection adders
 
 Two changes were tried against the r03 paths, one at a time in separate build folders.
 
-The first run (``build/lead/flow2``) added the carry-select split of the injection adders and
-mapped the history and injection units with ABC's delay script (``abc_speed.script``) in place
-of the area script, by a scratch copy of ``flow/lib/synth.tcl``. The injection paths left the
+The first run added the carry-select split of the injection adders and mapped the history and
+injection units with ABC's delay script (``abc_speed.script``) in place of the area script,
+through a scratch copy of ``flow/lib/synth.tcl`` that was not committed. The injection paths left the
 top of the list, but the history multiplier came out worse, so the delay script was dropped::
 
     u_hist.coefficient_2[7]$_DFF_PN0_ -> u_hist.product_low_3[32]$_DFF_PN0_   slack -0.653
 
-The second run (``build/lead/flow3``, commit a204052) kept the split with the area script
+The second run (commit a204052), in another fresh folder, kept the split with the area script
 throughout. Timing-driven global placement then spread the weighting unit thinly over the west
 end of the block, between the receiver and the on-time extractor, and its nets became long::
 

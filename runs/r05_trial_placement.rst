@@ -2,7 +2,7 @@ r05 trial placement
 ===================
 
 This is the placement that the trial netlist reached, from a clean build folder with the files
-of commit 56d3ecf (``make place FLOW_OUT=build/lead/flow4 NUM_CORES=8``, 25 minutes). The RTL
+of commit 56d3ecf (``make place`` with ``NUM_CORES=8`` and ``FLOW_OUT`` set to an empty folder, 25 minutes). The RTL
 is that of r03. Between r03 and this run only the block's settings and power-grid files
 (``flow/sws_solver/setup.tcl`` and ``pdn.tcl``) changed, and the difference of those two files
 was not recorded separately, so this record does not say which setting moved the result.
