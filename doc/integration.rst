@@ -8,8 +8,9 @@ the chip's only clock, ``clk``. This page lists what you need when you place it 
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views/``. They are rebuilt from the checkout
-and are never committed.
+The views below are the hand-off set. They are rebuilt from the checkout and never committed.
+The block has not been routed yet, so none of them exists yet, and the make target that writes
+them together (``make views``) is still to be added with the routed flow.
 
 .. list-table::
    :header-rows: 1
