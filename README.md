@@ -54,9 +54,11 @@ Open:
 - the own scripts that the sign-off needs besides the command (scan shift through every chain,
   four-state reset run in Icarus, the `segment_loop` slack from extracted parasitics),
 - the cell count: 59,343 placed cells against the requirement's estimate of about 33,000 and the
-  plan's 36,000 (finding R7),
+  36,000 of finding R7,
 - 287 placed endpoints still fail by up to 0.131 ns, one SRAM address pin is over its slew limit,
   and one MAC lane is placed outside the lane band,
+- global placement is sensitive to small netlist changes (run r04), and no region or fence holds
+  the units yet,
 - RTL freeze and the die outline in the limits, and coverage in CI, which follow the first full
   sign-off run.
 
@@ -70,7 +72,7 @@ you start; everything built goes there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command (about 15 minutes): model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
 | `make model-test` | the reference model's own tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
