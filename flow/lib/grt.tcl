@@ -12,7 +12,7 @@ foreach {layer adjustment} $route_adjustment {
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_grt.congestion.rpt -verbose
 
 # Repair antennas, then timing on the routed estimate
-repair_antennas sg13g2_antennanp/A -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
@@ -25,5 +25,4 @@ global_connect
 estimate_parasitics -global_routing
 report_stage 7_grt
 report_groups 7_grt
-write_guides $out_dir/7_grt.guide
 save_stage 7_grt

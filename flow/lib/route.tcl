@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 7_grt
-read_guides $out_dir/7_grt.guide
+if {![grt::have_routes]} {
+  error "route: 7_grt.odb holds no global routes"
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Fill the rows ahead of routing, without decap cells
@@ -11,6 +13,6 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $report_dir/8_route.drc.rpt -output_maze $report_dir/8_route.maze.log \
-  -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/8_route.antenna.rpt
 save_stage 8_route

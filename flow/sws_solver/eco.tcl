@@ -53,7 +53,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64
+detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64
 filler_placement $fill_cells
 global_connect
 
