@@ -156,7 +156,8 @@ and nothing is written. Error 5 is reported when both apply.
 
 A commit swaps the active and shadow halves of the matrix and the parameters at the next marker.
 The step of that marker already uses the new halves. A second commit before the swap has no
-effect and no error.
+effect and no error. A commit is taken only when the shadow halves hold a complete image of both
+memories (see the load order below). Otherwise it sets error 7 and is dropped, so nothing swaps.
 
 A status clear sets sts_err and sts_code to zero.
 
@@ -228,10 +229,25 @@ cycle 0 of the next step and free. The latest header cycle for a packet of 32 wo
 167 for the matrix and 135 for the parameters. Shorter packets can start later by one cycle for
 each word less, as long as their writes fit the free cycles.
 
-A commit swaps both memories. Before every commit you must load the complete image of both: all
-576 matrix coefficients and all 43 parameter words (addresses 0 to 85). The block cannot tell a
-partial image from a complete one, and a memory that was not reloaded would expose the image from
-two commits earlier.
+Load order and complete images
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit swaps both memories, so before every commit you must load the complete image of both:
+all 576 matrix coefficients (addresses 0 to 575) and all 86 parameter payload words (addresses 0
+to 85). Load each image in ascending address order. Packets can be of any valid length, and they
+can write again words that are already loaded.
+
+For each memory the block keeps a load pointer, the lowest address that has not yet been written
+in order since the last swap. A payload word written to exactly that address moves the pointer on
+by one. A word written anywhere else is stored, but does not move the pointer. The payload of a
+packet that is dropped with error 4 or 5 is not written and moves nothing. Reset and every swap
+set both pointers to zero, and a dropped commit leaves them as they are. The image of a memory is complete when its pointer has reached
+576 (matrix) or 86 (parameters). A payload word accepted in the cycle before the commit counts.
+
+A commit accepted while either image is incomplete sets error 7 and has no other effect. This
+covers a commit after a load of the matrix alone, which would otherwise bring back the parameter
+image of two commits earlier, and a first commit after reset whose parameter half was never
+written. A complete image written in descending or mixed order also sets error 7.
 
 Error codes
 -----------
@@ -265,6 +281,9 @@ status clear. Reset clears both.
    * - 6
      - source word accepted after the cycle that uses it
      - the step uses zero for that source
+   * - 7
+     - commit while the matrix or the parameter image is incomplete
+     - dropped, nothing swaps
 
 East frame
 ----------
@@ -284,6 +303,12 @@ that starts with the next rising edge, the first one at which rst_n is high. It 
 cycle: the block is idle and w_ready is high, so a marker offered in that cycle is accepted at
 its end. The reset clears all configuration, so the frames that
 follow are zero until a commit has been swapped in.
+
+The west neighbour must be reset together with this block. A packet that is under way when
+rst_n falls is abandoned, the word offered at that moment is dropped with it, and the first word
+offered after the release must be a header. Source and payload words carry no kind, so the block
+cannot find the start of a header in the middle of a packet. A neighbour that went on with an
+abandoned packet would have its next word read as a header.
 
 Requests that meet
 ------------------
@@ -308,10 +333,15 @@ The table gives the outcome wherever two requests can meet on one resource or on
      - belongs to that marker's step
    * - commit accepted in the cycle before a marker
      - swaps at that marker
+   * - commit accepted in the cycle after the last payload word of an image
+     - that word counts, so the image is complete and the commit is taken
+   * - commit while either image is incomplete
+     - error 7, the commit is dropped and nothing swaps
    * - gap inside a marker packet
      - the packet is completed by count; a source accepted after cycle 53 + k sets error 6 and
        the step uses zero for it
    * - reset in mid-traffic or mid-frame
-     - everything stops and is cleared; a word offered at the reset must be offered again
+     - everything stops and is cleared, the packet under way is abandoned and the first word
+       offered after the release is a header
    * - word offered in the first cycle after reset
      - accepted in that cycle; a marker there starts a step on the reset state

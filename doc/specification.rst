@@ -482,8 +482,13 @@ Configuration packets write the shadow half of the matrix or of u_par, and only 
 which that memory's port is idle. A commit swaps the active and shadow halves of both at the next
 marker, which sets the configured flag. After a swap the shadow half holds the image from two
 commits earlier, so every commit must be preceded by a load of the complete image of both
-memories: all 576 matrix coefficients and all 43 parameter words (86 payload words). The block
-cannot tell a partial image from a complete one.
+memories: all 576 matrix coefficients and all 43 parameter words (86 payload words). The receiver
+keeps a load pointer for each memory (10 and 7 bits), cleared by reset and by every swap. A
+payload write to the pointer's address moves it on by one, and the image is complete when the
+pointer reaches the memory's size. A commit while either pointer is short sets error 7 and is
+dropped, so the configured flag and the active halves never change on a partial image. The
+completeness test includes a write in the commit's own cycle, so a commit right after the last
+payload word is taken.
 Configuration does not survive reset, and the active halves are half 0 after reset.
 
 Reset also clears the leg currents and bits, the gate levels, the edge counts, the injection and
@@ -575,6 +580,12 @@ every column. At least one VDD stripe lies over the VDD! band (y 0 to 38.8 um in
 the VDDARRAY! band (y 45.5 to 118.8 um), mirrored for MX. The static drop is at most 3% of the
 supply on each rail, from the chip's feed points on the TopMetal1 straps to every cell and macro
 pin. The drop in the chip's own TopMetal2 grid comes on top and is the chip's share.
+
+The chip's TopMetal2 grid is taken to carry one VDD and one VSS strap every 100 um, VDD from 25 um
+and VSS from 75 um above the block's south edge. The feed points are the crossings of these
+straps with the TopMetal1 straps of the same net: about 290 for each rail on the current outline.
+``scripts/power_sources.py`` lists them from the final DEF for the sign-off configuration's
+``[power]`` table.
 
 Changes from the reviewed plan
 ------------------------------

@@ -34,30 +34,44 @@ in Verilator.
      -
    * - early
      - the next marker and new edges offered right after the sources, so that the marker waits
-       for cycle 200 and the edges wait for the end of the u_ts reads
-     - R2
+       for cycle 200 and the edges wait for the end of the u_ts reads (the first edge offered
+       right after the eighth source word is taken in cycle 40); after the edges of a running
+       step, the packet that completes a parameter image (last word taken in cycle 120) and a
+       commit (taken in cycle 104), each followed at once by a marker that waits for cycle 200
+     - R2, R19
    * - reset
-     - reset in mid-traffic (inside a marker packet and inside a configuration packet) and in
-       mid-frame, at the first and the last frame word too, each followed by a marker in the
-       first cycle after the release
-     - R3
+     - reset in mid-traffic (right after a marker header, after three source words, right after a
+       configuration header and in mid-payload) and in mid-frame, at the first and the last frame
+       word too, each followed by a header in the first cycle after the release; a first commit
+       after reset on the matrix image alone (error 7, frames stay zero); a complete load whose
+       load pointers a reset clears (error 7); a configured first step after reset with switching
+       legs and sources, and the two steps after it
+     - R3, R9, R20, R21
    * - commit
-     - load, commit and load within one step; a partial load after two commits
-     - R5
+     - load, commit and load within one step; a partial load and a reload of the matrix alone
+       after two commits, both dropped with error 7 while the steps keep the active images; the
+       parameter image that then completes the reload and swaps; a commit without a load right
+       after a swap (error 7); two commits that swap once; in an idle block a commit in the cycle
+       after the last payload word and one in the cycle before a marker; a commit late in a
+       running step
+     - R5, R9
    * - gap
      - gaps inside marker packets, short ones that keep every source on time and long ones that
        make sources late
      - R8
    * - errors
      - unknown headers, third edges, edges not later than the previous one, invalid
-       configuration packets, status clear
-     -
+       configuration packets, status clear, and error 7 for complete images loaded out of order,
+       for a parameter image alone and for an invalid packet at the matrix load pointer, which
+       leaves the pointer in place; the first error is kept over error 7 and the other way round
+     - R9
    * - saturation
      - values at the ends of every format, so that every saturation and every rounding tie is
        reached
      -
    * - random
-     - random circuits and traffic from a fixed seed
+     - random circuits and traffic from a fixed seed, and commits on partial images, which are
+       dropped with error 7
      -
 
 Checks in every run

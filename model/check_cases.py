@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from link_timing import LinkTiming
 from sws_model import UnknownRead, compare_frames, parse_hex, replay, split_frames
 from variants import ROUNDING_SITES, SATURATION_SITES, UNREACHABLE, all_variants
 
@@ -35,8 +36,10 @@ def check_run(directory, name):
 
 def detects(directory, name, variant):
     stimulus, frames = load_run(directory, name)
+    solver = variant()
+    timing = LinkTiming() if hasattr(solver, 'adjacent') else None
     try:
-        solver, mismatches = replay(stimulus, variant())
+        solver, mismatches = replay(stimulus, solver, timing)
     except UnknownRead:
         return True
     return bool(mismatches) or bool(compare_frames(frames, solver.frames))

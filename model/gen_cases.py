@@ -14,7 +14,11 @@ from link_timing import LinkTiming
 from sws_model import (BRANCHES, LEGS, MASK32, NODES, OP_END, OP_IDLE, OP_RESET, OP_SEND, OP_STATUS,
                        SOURCES, SWITCHES, TARGET_MATRIX, TARGET_PARAMETERS, Solver, UnknownRead, clear_word,
                        commit_word, compare_frames, config_word, edge_word, marker_word, replay, wrap)
-from variants import fault_name, level_kept_variant, merge_fault_variant, merge_faults, ranked_segments
+from variants import (CommitIgnoresPointers, DroppedCommitClearsPointers, DroppedPayloadMovesPointer,
+                      IncompleteCommitSilent, IncompleteCommitTaken, LastWordNotCounted, NoFirstStepFlag,
+                      PointerCountsWrites, PointerFollowsHighest, PointersClearedAtMarker, PointersKeptAtSwap,
+                      fault_name, level_kept_variant, merge_fault_variant, merge_faults, one_pointer_checked,
+                      ranked_segments, reset_keeps)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -56,10 +60,12 @@ class Stimulus:
             follower.frames = [list(frame) for frame in self.solver.frames]
             self.followers[name] = follower
 
-    def require_detected(self, what):
-        if self.followers:
-            raise GenerationError('%s: frames never show %s' % (self.name, ', '.join(sorted(self.followers))))
-        print('%-10s %s: every targeted model variant changes a frame' % (self.name, what), flush=True)
+    def require_detected(self, what, names=None):
+        """Fail unless the variants `names` (default: every one followed) have shown a difference."""
+        missed = sorted(name for name in self.followers if names is None or name in names)
+        if missed:
+            raise GenerationError('%s: frames never show %s' % (self.name, ', '.join(missed)))
+        print('%-10s %s: every targeted model variant changes a frame or status' % (self.name, what), flush=True)
 
     def detect(self, name):
         self.detected[name] = len(self.solver.frames)
@@ -152,8 +158,24 @@ class Stimulus:
         self.load(TARGET_MATRIX, circuit.payload(TARGET_MATRIX), gap=gap)
         self.load(TARGET_PARAMETERS, circuit.payload(TARGET_PARAMETERS))
 
-    def commit(self, gap=0):
-        return self.send(commit_word(), gap)
+    def commit(self, gap=0, taken=True):
+        """Send a commit and check that the model takes it, or drops it if `taken` is false (None: either)."""
+        cycle = self.send(commit_word(), gap)
+        if taken is not None and self.solver.commit_pending != taken:
+            raise GenerationError('%s: commit in cycle %d %s, load pointers %s' % (
+                self.name, cycle, 'dropped' if taken else 'taken', self.solver.pointers))
+        return cycle
+
+    def expect(self, what, value, wanted):
+        if value != wanted:
+            raise GenerationError('%s: %s is %s, not %s' % (self.name, what, value, wanted))
+
+    def first_after_release(self, what, cycle):
+        self.expect('%s, cycles after the release' % what, cycle - self.timing.resets[-1][1], 0)
+
+    def swapped(self, wanted):
+        """Check whether the last marker swapped the halves."""
+        self.expect('swap at marker %d' % (len(self.solver.records) - 1), self.solver.records[-1].swapped, wanted)
 
     def clear(self):
         self.send(clear_word())
@@ -517,6 +539,31 @@ def run_early():
     s.marker()
     s.edges(pwm_edges(first.duty, rng))
     s.marker()
+
+    # image loaded while idle except its last parameter packet, which follows the edges of a
+    # running step and ends in cycle 120, and the marker offered next waits for cycle 200
+    third = perturbed(second, rng)
+    parameters = third.payload(TARGET_PARAMETERS)
+    s.idle(220)
+    s.load(TARGET_MATRIX, third.payload(TARGET_MATRIX))
+    s.load(TARGET_PARAMETERS, parameters[:70])
+    s.edges(pwm_edges(first.duty, rng))
+    s.follow({'pointers cleared at every marker': PointersClearedAtMarker})
+    s.marker()
+    s.edges(pwm_edges(first.duty, rng))
+    held('packet header', s.timing.step_cycle(s.packet(TARGET_PARAMETERS, 70, parameters[70:])), 104)
+    held('last parameter word', s.timing.step_cycle(), 120)
+    held('marker after the last parameter word', s.marker() - s.timing.markers[-2], 200)
+
+    # commit after the edges, then the marker offered next waits for cycle 200 and swaps
+    s.edges(pwm_edges(third.duty, rng))
+    held('commit', s.timing.step_cycle(s.commit()), 104)
+    held('marker after the commit', s.marker() - s.timing.markers[-2], 200)
+    s.swapped(True)
+    s.status(CLEAN)
+    s.require_detected('last parameter packet in a running step')
+    s.edges(pwm_edges(third.duty, rng))
+    s.marker()
     return s
 
 
@@ -546,7 +593,7 @@ def run_reset():
     for value in s.sources()[:3]:
         s.send(value)
     s.reset(wait=2, low=3)
-    s.marker()
+    s.first_after_release('marker', s.marker())
     s.status(CLEAN)
     s.edges(pwm_edges(b.duty, rng))
     s.marker()
@@ -562,7 +609,7 @@ def run_reset():
     for word in d.payload(TARGET_PARAMETERS)[:10]:
         s.send(word)
     s.reset(wait=1, low=2)
-    s.marker()
+    s.first_after_release('marker', s.marker())
     s.full_load(d)
     s.commit()
     s.edges(pwm_edges(d.duty, rng))
@@ -597,6 +644,68 @@ def run_reset():
     s.reset(wait=5, low=4)
     s.marker()
     s.marker()
+
+    # reset right after a configuration header, then a header in the first cycle after the release
+    s.send(config_word(TARGET_MATRIX, 0, 32))
+    s.reset(wait=2, low=3)
+    s.first_after_release('configuration header', s.packet(TARGET_MATRIX, 0, c.payload(TARGET_MATRIX)[:32]))
+
+    # first commit after reset on the matrix alone is dropped, and the frames stay zero
+    s.follow({'commit ignores load pointers': CommitIgnoresPointers,
+              'matrix pointer alone checked': one_pointer_checked(TARGET_MATRIX)})
+    s.load(TARGET_MATRIX, c.payload(TARGET_MATRIX)[32:], start=32)
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.edges(pwm_edges(c.duty, rng))
+    s.marker()
+    s.swapped(False)
+    s.expect('configured flag', s.solver.configured, False)
+    s.expect('frame after the dropped commit', s.solver.frames[-1], [0] * NODES)
+    s.require_detected('first commit after reset on the matrix alone')
+    s.clear()
+    s.status(CLEAN)
+
+    # parameters complete the image
+    s.load(TARGET_PARAMETERS, c.payload(TARGET_PARAMETERS))
+    s.commit()
+    s.edges(pwm_edges(c.duty, rng))
+    s.marker()
+    s.swapped(True)
+    s.edges(pwm_edges(c.duty, rng))
+    s.marker()
+
+    # reset right after a marker header, which also clears the load pointers of a complete image
+    s.full_load(d)
+    s.follow({'reset keeps load pointers': reset_keeps('pointers'), 'no first-step flag': NoFirstStepFlag})
+    s.edges(pwm_edges(c.duty, rng))
+    s.send(marker_word())
+    s.reset(wait=1, low=2)
+    edges = pwm_edges(d.duty, rng)
+    s.first_after_release('edge', s.send(edge_word(*edges[0])))
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.clear()
+
+    # first step after reset configured, with switching legs and sources, and two steps after it
+    s.full_load(d)
+    s.commit()
+    s.edges(edges[1:])
+    s.marker()
+    first = s.solver.records[-1]
+    s.expect('first-step flag of the first step', first.first_step, True)
+    s.swapped(True)
+    s.expect('legs with current after the first step', sum(1 for current in first.currents if current), LEGS)
+    s.expect('sources of the first step on nodes', all(first.sources) and all(d.sources), True)
+    for _ in range(2):
+        s.edges(pwm_edges(d.duty, rng))
+        s.marker()
+    s.expect('histories of the second step', s.solver.records[-2].history, first.history_next)
+    enabled = [b for b in range(BRANCHES) if d.branches[b][0]]
+    s.expect('zero histories of enabled branches after the first step',
+             sum(1 for b in enabled if not first.history_next[b]), 0)
+    s.expect('zero frames of steps 0 to 2', sum(1 for frame in s.solver.frames[-3:] if not any(frame)), 0)
+    s.status(CLEAN)
+    s.require_detected('first step after reset')
     return s
 
 
@@ -628,20 +737,68 @@ def run_commit():
     s.packet(TARGET_PARAMETERS, 0, c.payload(TARGET_PARAMETERS)[:32])
     s.edges(pwm_edges(b.duty, rng))
     s.marker()
+    s.swapped(True)
     s.status(flagged(5))
     s.clear()
     s.status(CLEAN)
     s.edges(pwm_edges(b.duty, rng))
     s.marker()
 
-    # partial load after two commits: half 1 still holds a
+    # partial load after two commits is dropped, and b stays in use instead of a
+    active = s.solver.active
+    s.follow({'commit ignores load pointers': CommitIgnoresPointers,
+              'incomplete commit still taken': IncompleteCommitTaken,
+              'incomplete commit without error': IncompleteCommitSilent})
     s.packet(TARGET_PARAMETERS, 64, d.payload(TARGET_PARAMETERS)[64:80])
     s.packet(TARGET_MATRIX, 100, d.payload(TARGET_MATRIX)[100:132])
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.swapped(False)
+    s.expect('active half', s.solver.active, active)
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.require_detected('partial load after two commits')
+    s.clear()
+    s.status(CLEAN)
+
+    # matrix alone reloaded after two commits: dropped, the step keeps the matrix and parameters of b
+    s.follow({'commit ignores load pointers': CommitIgnoresPointers,
+              'incomplete commit still taken': IncompleteCommitTaken,
+              'matrix pointer alone checked': one_pointer_checked(TARGET_MATRIX),
+              'dropped commit clears pointers': DroppedCommitClearsPointers})
+    s.load(TARGET_MATRIX, d.payload(TARGET_MATRIX))
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.swapped(False)
+    s.expect('active half', s.solver.active, active)
+    s.clear()
+    s.status(CLEAN)
+
+    # parameters of d added after the dropped commit complete the image
+    s.load(TARGET_PARAMETERS, d.payload(TARGET_PARAMETERS))
     s.commit()
-    s.edges(pwm_edges(a.duty, rng))
+    s.edges(pwm_edges(d.duty, rng))
+    s.follow({'pointers kept at a swap': PointersKeptAtSwap})
     s.marker()
-    s.edges(pwm_edges(a.duty, rng))
+    s.swapped(True)
+    s.status(CLEAN)
+    s.require_detected('matrix reloaded alone, then its parameters', names=[
+        'commit ignores load pointers', 'incomplete commit still taken', 'matrix pointer alone checked',
+        'dropped commit clears pointers'])
+
+    # a swap empties the load pointers, so a commit without a new load is dropped
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.edges(pwm_edges(d.duty, rng))
     s.marker()
+    s.swapped(False)
+    s.require_detected('commit without a load after a swap')
+    s.clear()
+    s.status(CLEAN)
 
     # two commits swap once
     s.full_load(b)
@@ -649,7 +806,22 @@ def run_commit():
     s.commit()
     s.edges(pwm_edges(b.duty, rng))
     s.marker()
+    s.swapped(True)
     s.status(CLEAN)
+
+    # commit in the cycle after the last payload word of an idle block
+    e = physical_circuit(rng)
+    s.idle(210)
+    s.follow({'last payload word not counted': LastWordNotCounted})
+    s.full_load(e)
+    last = s.timing.acceptances[-1][0]
+    commit = s.commit()
+    s.expect('commit cycle after the last payload word', commit - last, 1)
+    s.edges(pwm_edges(e.duty, rng))
+    s.marker()
+    s.swapped(True)
+    s.status(CLEAN)
+    s.require_detected('commit right after the last payload word')
 
     # commit in the cycle before a marker of an idle block
     s.idle(210)
@@ -658,6 +830,7 @@ def run_commit():
     commit = s.commit()
     if s.marker() != commit + 1:
         raise GenerationError('commit: commit and marker are not back to back')
+    s.swapped(True)
     s.edges(pwm_edges(a.duty, rng))
     s.marker()
 
@@ -666,6 +839,7 @@ def run_commit():
     s.edges(pwm_edges(a.duty, rng))
     s.commit(gap=90)
     s.marker()
+    s.swapped(True)
     s.marker()
     return s
 
@@ -804,6 +978,60 @@ def run_errors():
     s.edges(pwm_edges(b.duty, rng))
     s.marker()
     s.status(CLEAN)
+
+    # complete images out of order (matrix packets 1 and 2 swapped, parameter packets descending),
+    # and error 7 kept over a later unknown header
+    c = physical_circuit(rng)
+    s.follow({'pointer moves on any write': PointerCountsWrites,
+              'pointer follows highest address': PointerFollowsHighest})
+    matrix = chunks(c.payload(TARGET_MATRIX))
+    matrix[1], matrix[2] = matrix[2], matrix[1]
+    for start, words in matrix:
+        s.packet(TARGET_MATRIX, start, words)
+    for start, words in reversed(chunks(c.payload(TARGET_PARAMETERS))):
+        s.packet(TARGET_PARAMETERS, start, words)
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.send(0x90000000)
+    s.status(flagged(7))
+    s.edges(pwm_edges(b.duty, rng))
+    s.marker()
+    s.swapped(False)
+    s.require_detected('complete images out of order')
+    s.clear()
+
+    # parameter image alone completed after them
+    s.follow({'parameter pointer alone checked': one_pointer_checked(TARGET_PARAMETERS)})
+    s.load(TARGET_PARAMETERS, c.payload(TARGET_PARAMETERS))
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.clear()
+    s.status(CLEAN)
+    s.require_detected('parameter image alone')
+
+    # invalid packet at the matrix pointer leaves it there, and an earlier error 4 is kept
+    s.follow({'dropped payload moves pointer': DroppedPayloadMovesPointer})
+    s.load(TARGET_MATRIX, c.payload(TARGET_MATRIX)[:560])
+    s.send(config_word(TARGET_MATRIX, 560, 17))
+    for word in c.payload(TARGET_MATRIX)[560:] + [0]:
+        s.send(word)
+    s.status(flagged(4))
+    s.commit(taken=False)
+    s.status(flagged(4))
+    s.clear()
+    s.commit(taken=False)
+    s.status(flagged(7))
+    s.clear()
+    s.status(CLEAN)
+    s.require_detected('invalid packet at the matrix pointer')
+
+    # last matrix packet completes the image
+    s.packet(TARGET_MATRIX, 544, c.payload(TARGET_MATRIX)[544:])
+    s.commit()
+    s.edges(pwm_edges(c.duty, rng))
+    s.marker()
+    s.swapped(True)
+    s.status(CLEAN)
     return s
 
 
@@ -842,6 +1070,9 @@ def random_edges(rng, levels):
 def run_random():
     s = Stimulus('random', 108)
     rng = s.rng
+
+    # Draw the extra commits from their own generator, so the traffic from seed 108 stays as it was.
+    commits = random.Random(208)
     pool = [random_circuit(rng) for _ in range(3)]
     s.full_load(pool[0])
     s.commit()
@@ -857,6 +1088,12 @@ def run_random():
             start = rng.randrange(limit - count + 1)
             image = rng.choice(pool).payload(target)
             s.packet(target, start, image[start:start + count], gap=rng.choice([0, 5, 40]))
+
+        # a commit on whatever the shadow halves hold, whose status shows whether it was dropped
+        if commits.random() < 0.2:
+            s.clear()
+            s.commit(taken=None)
+            s.status(s.solver.status())
         if number in (5, 14):
             s.full_load(rng.choice(pool))
             s.commit()

@@ -1,6 +1,6 @@
 # West link acceptance timing
 
-from sws_model import (KIND_COMMIT, KIND_CONFIG, KIND_EDGE, KIND_MARKER, SOURCES,
+from sws_model import (IMAGE_SIZE, KIND_COMMIT, KIND_CONFIG, KIND_EDGE, KIND_MARKER, SOURCES,
                        TARGET_MATRIX, TARGET_PARAMETERS, field, packet_valid)
 
 STEP_CYCLES = 200
@@ -34,6 +34,7 @@ class LinkTiming:
         self.marker = None
         self.body = None
         self.commit_pending = False
+        self.pointers = [0, 0]
         self.ready = True
 
     def relative(self, t):
@@ -62,6 +63,8 @@ class LinkTiming:
 
     def take(self, word, t):
         if self.body is not None:
+            if self.body[0] == 'config':
+                self.take_payload()
             self.body[-1] -= 1
             if self.body[-1] == 0:
                 self.body = None
@@ -70,23 +73,34 @@ class LinkTiming:
         if kind == KIND_MARKER:
             self.marker = t
             self.markers.append(t)
+            if self.commit_pending:
+                self.pointers = [0, 0]
             self.commit_pending = False
             self.body = ['marker', SOURCES]
         elif kind == KIND_CONFIG:
             target = field(word, 26, 2)
+            start = field(word, 16, 10)
             count = field(word, 0, 6)
-            valid = not self.commit_pending and packet_valid(target, field(word, 16, 10), count)
+            valid = not self.commit_pending and packet_valid(target, start, count)
             if count:
-                self.body = ['config', target, valid, count]
+                self.body = ['config', target, valid, start, count]
         elif kind == KIND_COMMIT:
-            self.commit_pending = True
+            # A commit on an incomplete image is dropped, so later packets are not refused.
+            if all(pointer >= size for pointer, size in zip(self.pointers, IMAGE_SIZE)):
+                self.commit_pending = True
+
+    def take_payload(self):
+        _, target, valid, address, _ = self.body
+        if valid and address == self.pointers[target]:
+            self.pointers[target] += 1
+        self.body[3] = address + 1
 
     def decide(self, t, word, ready, accepted):
         following = t + 1
         if self.body is not None:
             if self.body[0] == 'marker':
                 return True
-            _, target, valid, _ = self.body
+            _, target, valid, _, _ = self.body
             return not valid or self.free(target, following + 1)
         if not self.running(following):
             return True

@@ -16,6 +16,7 @@ SOURCE_DEADLINE = 53
 HALF_WORDS = 128
 MATRIX_ADDRESSES = NODES * NODES
 PARAMETER_ADDRESSES = 86
+IMAGE_SIZE = (MATRIX_ADDRESSES, PARAMETER_ADDRESSES)
 
 KIND_EDGE = 1
 KIND_MARKER = 2
@@ -32,6 +33,7 @@ ERROR_EDGE_ORDER = 3
 ERROR_BAD_PACKET = 4
 ERROR_AFTER_COMMIT = 5
 ERROR_LATE_SOURCE = 6
+ERROR_INCOMPLETE_IMAGE = 7
 
 WORD_LEG_SLOPES = 32
 WORD_LEG_NODES = 40
@@ -220,6 +222,7 @@ class Solver:
             other.__class__ = kind
         other.matrix = self.matrix.copy()
         other.parameters = self.parameters.copy()
+        other.pointers = list(self.pointers)
         if self.last_write is not None:
             memory, address, mask = self.last_write
             other.last_write = (other.matrix if memory is self.matrix else other.parameters, address, mask)
@@ -262,6 +265,7 @@ class Solver:
         self.active = 0
         self.configured = False
         self.commit_pending = False
+        self.pointers = [0, 0]
         self.first_step = True
         self.error = False
         self.code = 0
@@ -298,7 +302,7 @@ class Solver:
         elif kind == KIND_CONFIG:
             self.take_config(word)
         elif kind == KIND_COMMIT:
-            self.commit_pending = True
+            self.take_commit()
         elif kind == KIND_CLEAR:
             self.error = False
             self.code = 0
@@ -317,12 +321,27 @@ class Solver:
         else:
             edges.append((time, level))
 
+    def image_complete(self):
+        return all(pointer >= size for pointer, size in zip(self.pointers, IMAGE_SIZE))
+
+    def take_commit(self):
+        if self.commit_pending:
+            return
+        if self.image_complete():
+            self.commit_pending = True
+        else:
+            self.flag(ERROR_INCOMPLETE_IMAGE)
+
+    def swap(self):
+        self.active ^= 1
+        self.configured = True
+        self.commit_pending = False
+        self.pointers = [0, 0]
+
     def take_marker(self):
         record = StepRecord(len(self.records))
         if self.commit_pending:
-            self.active ^= 1
-            self.configured = True
-            self.commit_pending = False
+            self.swap()
             record.swapped = True
         record.configured = self.configured
         record.first_step = self.first_step
@@ -380,10 +399,15 @@ class Solver:
                 mask = MASK32 << shift
             memory.write(location, word << shift, mask)
             self.last_write = (memory, location, mask)
+            self.advance(target, address)
         if remaining == 1:
             self.body = None
         else:
             self.body = ['config', target, address + 1, remaining - 1, write]
+
+    def advance(self, target, address):
+        if address == self.pointers[target]:
+            self.pointers[target] += 1
 
     # Memory reads of the active half
 
@@ -608,8 +632,12 @@ def parse_hex(path):
     return values
 
 
-def replay(operations, solver=None):
-    """Play stimulus entries into a solver and return (solver, status mismatches)."""
+def replay(operations, solver=None, timing=None):
+    """Play stimulus entries into a solver and return (solver, status mismatches).
+
+    With `timing`, a LinkTiming, the solver's `adjacent` is set before each word: true when the
+    word is taken in the cycle after the previous one.
+    """
     if solver is None:
         solver = Solver()
     mismatches = []
@@ -620,13 +648,24 @@ def replay(operations, solver=None):
         if op == OP_END:
             break
         if op == OP_SEND:
+            if timing is not None:
+                previous = timing.acceptances[-1][0] if timing.acceptances else None
+                taken = timing.send(data, argument)
+                solver.adjacent = previous is not None and taken == previous + 1
             solver.accept(data, argument)
         elif op == OP_RESET:
             solver.reset(write_settled=(argument >> 16) >= 1)
+            if timing is not None:
+                timing.reset(argument >> 16, argument & 0xFFFF)
         elif op == OP_STATUS:
             if solver.status() != data & 0x1F:
                 mismatches.append((index, data & 0x1F, solver.status()))
-        elif op != OP_IDLE:
+            if timing is not None:
+                timing.idle(argument)
+        elif op == OP_IDLE:
+            if timing is not None:
+                timing.idle(argument)
+        else:
             raise ValueError('entry %d has unknown operation %d' % (index, op))
     return solver, mismatches
 

@@ -1,6 +1,6 @@
 # Model variants that break one rule each
 
-from sws_model import MASK32, SOURCE_DEADLINE, STEP_UNITS, Solver, field, wrap
+from sws_model import IMAGE_SIZE, KIND_COMMIT, MASK32, SOURCE_DEADLINE, STEP_UNITS, Solver, field, wrap
 
 ROUNDING_SITES = {'increment': 6, 'blend': 10, 'operand': 10, 'result': 4, 'history': 14}
 SATURATION_SITES = {'loop': 32, 'negate': 32, 'weight': 32, 'inject': 32, 'operand': 18,
@@ -147,9 +147,7 @@ class SwapAfterStep(Solver):
     def run_step(self, record):
         Solver.run_step(self, record)
         if self.commit_pending:
-            self.active ^= 1
-            self.configured = True
-            self.commit_pending = False
+            self.swap()
 
 
 class SecondCommitCancels(Solver):
@@ -159,6 +157,103 @@ class SecondCommitCancels(Solver):
             self.commit_pending = False
             return
         Solver.accept(self, word, gap)
+
+
+# Load pointers and complete images
+
+class CommitIgnoresPointers(Solver):
+    def image_complete(self):
+        return True
+
+
+class IncompleteCommitTaken(Solver):
+    def take_commit(self):
+        if not self.commit_pending and not self.image_complete():
+            self.flag(7)
+        self.commit_pending = True
+
+
+class IncompleteCommitSilent(Solver):
+    def take_commit(self):
+        if self.image_complete():
+            self.commit_pending = True
+
+
+def one_pointer_checked(target):
+    class Variant(Solver):
+        def image_complete(self):
+            return self.pointers[target] >= IMAGE_SIZE[target]
+
+    return Variant
+
+
+class PointerCountsWrites(Solver):
+    def advance(self, target, address):
+        self.pointers[target] += 1
+
+
+class PointerFollowsHighest(Solver):
+    def advance(self, target, address):
+        self.pointers[target] = max(self.pointers[target], address + 1)
+
+
+class PointersKeptAtSwap(Solver):
+    def swap(self):
+        pointers = self.pointers
+        Solver.swap(self)
+        self.pointers = pointers
+
+
+class PointersClearedAtMarker(Solver):
+    def take_marker(self):
+        Solver.take_marker(self)
+        self.pointers = [0, 0]
+
+
+class DroppedCommitClearsPointers(Solver):
+    def take_commit(self):
+        Solver.take_commit(self)
+        if not self.commit_pending:
+            self.pointers = [0, 0]
+
+
+class DroppedPayloadMovesPointer(Solver):
+    def take_payload(self, word):
+        _, target, address, _, write = self.body
+        if not write and target in (0, 1):
+            self.advance(target, address)
+        Solver.take_payload(self, word)
+
+
+class LastWordNotCounted(Solver):
+    """A commit in the cycle after a payload word does not see that word's pointer step.
+
+    The caller sets `adjacent` before each word: true when the word is taken in the cycle after
+    the previous one.
+    """
+
+    adjacent = False
+    stepped = None
+
+    def reset(self, write_settled=True):
+        self.stepped = None
+        Solver.reset(self, write_settled)
+
+    def accept(self, word, gap=0):
+        stepped = self.stepped
+        self.stepped = None
+        if self.body is None and (word & MASK32) >> 28 == KIND_COMMIT and self.adjacent and stepped is not None:
+            self.pointers[stepped] -= 1
+            Solver.accept(self, word, gap)
+            self.pointers[stepped] += 1
+            return
+        Solver.accept(self, word, gap)
+
+    def advance(self, target, address):
+        before = self.pointers[target]
+        Solver.advance(self, target, address)
+        if self.pointers[target] != before:
+            self.stepped = target
 
 
 def reset_keeps(*names):
@@ -408,5 +503,18 @@ def all_variants():
         'negated history not negated': NegatedHistoryNotNegated,
         'lanes reversed': LanesReversed,
         'status clear ignored': ClearIgnored,
+        'commit ignores load pointers': CommitIgnoresPointers,
+        'incomplete commit still taken': IncompleteCommitTaken,
+        'incomplete commit without error': IncompleteCommitSilent,
+        'matrix pointer alone checked': one_pointer_checked(0),
+        'parameter pointer alone checked': one_pointer_checked(1),
+        'pointer moves on any write': PointerCountsWrites,
+        'pointer follows highest address': PointerFollowsHighest,
+        'pointers kept at a swap': PointersKeptAtSwap,
+        'pointers cleared at every marker': PointersClearedAtMarker,
+        'dropped commit clears pointers': DroppedCommitClearsPointers,
+        'dropped payload moves pointer': DroppedPayloadMovesPointer,
+        'reset keeps load pointers': reset_keeps('pointers'),
+        'last payload word not counted': LastWordNotCounted,
     })
     return variants

@@ -12,20 +12,25 @@ from circuits import Circuit, physical_circuit
 from link_timing import LinkTiming
 from sws_model import (HALF_WORDS, STEP_UNITS, TARGET_MATRIX, TARGET_PARAMETERS, Solver, UnknownRead,
                        clear_word, commit_word, config_word, edge_word, marker_word, rnd, sat, wrap)
-from variants import (MergeLowSideFirst, fault_name, level_kept_variant, merge_fault_variant, merge_faults,
+from variants import (CommitIgnoresPointers, LastWordNotCounted, MergeLowSideFirst, PointerCountsWrites,
+                      PointersKeptAtSwap, fault_name, level_kept_variant, merge_fault_variant, merge_faults,
                       ranked_segments)
 
 ONE = 1 << 20
 
 
-def load(solver, circuit):
-    for target in (TARGET_MATRIX, TARGET_PARAMETERS):
+def packet(solver, target, start, words):
+    solver.accept(config_word(target, start, len(words)))
+    for word in words:
+        solver.accept(word)
+
+
+def load(solver, circuit, targets=(TARGET_MATRIX, TARGET_PARAMETERS), starts=None):
+    """Load images in packets of up to 32 words, from the given start addresses (default: every 32)."""
+    for target in targets:
         payload = circuit.payload(target)
-        for start in range(0, len(payload), 32):
-            words = payload[start:start + 32]
-            solver.accept(config_word(target, start, len(words)))
-            for word in words:
-                solver.accept(word)
+        for start in starts or range(0, len(payload), 32):
+            packet(solver, target, start, payload[start:start + 32])
 
 
 def step(solver, sources=None, edges=(), gaps=None):
@@ -45,8 +50,8 @@ def leg_circuit(slopes, nodes=(0, 1)):
     return circuit
 
 
-def configured(circuit):
-    solver = Solver()
+def configured(circuit, model=Solver):
+    solver = model()
     load(solver, circuit)
     solver.accept(commit_word())
     return solver
@@ -383,12 +388,14 @@ class Receiver(unittest.TestCase):
         self.assertIsNone(solver.body)
 
     def test_packet_after_commit(self):
-        solver = Solver()
-        solver.accept(commit_word())
-        solver.accept(config_word(3, 0, 1))
-        self.assertEqual(solver.status(), 0x15)
-        solver.accept(0x12345678)
-        self.assertEqual(solver.parameters.known[HALF_WORDS], 0)
+        solver = configured(Circuit())
+        self.assertTrue(solver.commit_pending)
+        for target in (3, TARGET_PARAMETERS):
+            solver.accept(clear_word())
+            solver.accept(config_word(target, 0, 1))
+            self.assertEqual(solver.status(), 0x15)
+            solver.accept(0x12345678)
+            self.assertEqual(solver.parameters.words[HALF_WORDS], 0)
 
     def test_late_sources(self):
         solver = Solver()
@@ -431,32 +438,44 @@ class Configuration(unittest.TestCase):
         self.assertNotEqual(one.voltages, two.voltages)
         self.assertEqual(solver.active, 0)
 
-        # two commits swap once, back to the first image
+        # two commits after a reload swap once, back to the first image
+        load(solver, first)
         solver.accept(commit_word())
         solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0)
         solver.history = [0] * 32
+        solver.currents = [0] * 8
+        solver.conduct = [0] * 8
         three = step(solver, sources=[ONE] * 8)
         self.assertTrue(three.swapped)
         self.assertEqual(solver.active, 1)
         self.assertEqual(three.voltages, one.voltages)
 
-        # a partial load changes only the words it writes
+        # a word written again after the complete image is stored and the image stays complete
+        load(solver, second)
         matrix = [list(row) for row in second.matrix]
         matrix[0][0] += 1000
         solver.accept(config_word(TARGET_MATRIX, 0, 1))
         solver.accept(matrix[0][0] & 0x3FFFF)
         solver.accept(commit_word())
         four = step(solver, sources=[ONE] * 8)
+        self.assertTrue(four.swapped)
         self.assertEqual(solver.active, 0)
         expected = [sat(rnd(sum(m * o for m, o in zip(row, four.operands)), 4), 32) for row in matrix]
         self.assertEqual(four.voltages, expected)
 
     def test_unwritten_half_is_caught(self):
+        # the model refuses to read a word that was never written, which only a variant can reach
         solver = configured(physical_circuit(random.Random(4)))
         step(solver)
-        solver.accept(commit_word())
+        variant = solver.fork(CommitIgnoresPointers)
+        variant.accept(commit_word())
         with self.assertRaises(UnknownRead):
-            step(solver)
+            step(variant)
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+        step(solver)
+        self.assertFalse(solver.records[-1].swapped)
 
     def test_zero_frames_until_commit(self):
         solver = Solver()
@@ -479,6 +498,210 @@ class Configuration(unittest.TestCase):
         step(solver, sources=[ONE] * 8)
         self.assertFalse(any(solver.frames[-1]))
         self.assertEqual(solver.active, 0)
+
+
+class LoadPointers(unittest.TestCase):
+    MODEL = Solver
+
+    def setUp(self):
+        generator = random.Random(8)
+        self.images = [physical_circuit(generator) for _ in range(3)]
+
+    def test_pointer_moves_only_at_its_address(self):
+        solver = self.MODEL()
+        payload = self.images[0].payload(TARGET_PARAMETERS)
+        packet(solver, TARGET_PARAMETERS, 1, payload[1:6])
+        self.assertEqual(solver.pointers, [0, 0])
+        packet(solver, TARGET_PARAMETERS, 0, payload[:1])
+        self.assertEqual(solver.pointers, [0, 1])
+        packet(solver, TARGET_PARAMETERS, 1, payload[1:6])
+        self.assertEqual(solver.pointers, [0, 6])
+        packet(solver, TARGET_MATRIX, 0, [0] * 3)
+        self.assertEqual(solver.pointers, [3, 6])
+
+    def test_matrix_reload_alone_after_two_commits(self):
+        first, second, third = self.images
+        solver = configured(first, self.MODEL)
+        step(solver, sources=[ONE] * 8)
+        load(solver, second)
+        solver.accept(commit_word())
+        step(solver, sources=[ONE] * 8)
+        self.assertEqual(solver.status(), 0)
+        active = solver.active
+
+        load(solver, third, targets=[TARGET_MATRIX])
+        self.assertEqual(solver.pointers, [576, 0])
+        reference = solver.fork()
+        exposed = solver.fork(CommitIgnoresPointers)
+        solver.accept(commit_word())
+        exposed.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+        self.assertFalse(solver.commit_pending)
+        record = step(solver, sources=[ONE] * 8)
+        kept = step(reference, sources=[ONE] * 8)
+        swapped = step(exposed, sources=[ONE] * 8)
+        self.assertFalse(record.swapped)
+        self.assertEqual(solver.active, active)
+        self.assertEqual(record.voltages, kept.voltages)
+        self.assertTrue(swapped.swapped)
+        self.assertNotEqual(record.voltages, swapped.voltages)
+
+        # the matrix pointer survives the dropped commit, so the parameters complete the image
+        solver.accept(clear_word())
+        load(solver, third, targets=[TARGET_PARAMETERS])
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0)
+        self.assertTrue(step(solver, sources=[ONE] * 8).swapped)
+        self.assertEqual(solver.active, active ^ 1)
+
+    def test_first_commit_after_reset_on_matrix_alone(self):
+        solver = configured(self.images[0], self.MODEL)
+        step(solver, sources=[ONE] * 8)
+        self.assertTrue(any(solver.frames[-1]))
+        solver.reset()
+        load(solver, self.images[1], targets=[TARGET_MATRIX])
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+        record = step(solver, sources=[ONE] * 8)
+        self.assertFalse(record.swapped)
+        self.assertFalse(record.configured)
+        self.assertFalse(solver.configured)
+        self.assertEqual(solver.frames[-1], [0] * 24)
+
+    def test_descending_packets_leave_the_image_incomplete(self):
+        solver = configured(self.images[0], self.MODEL)
+        step(solver, sources=[ONE] * 8)
+        active = solver.active
+        load(solver, self.images[1], targets=[TARGET_MATRIX], starts=range(544, -1, -32))
+        self.assertEqual(solver.pointers, [32, 0])
+        load(solver, self.images[1], targets=[TARGET_PARAMETERS], starts=(64, 32, 0))
+        self.assertEqual(solver.pointers, [32, 32])
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+        self.assertFalse(step(solver).swapped)
+        self.assertEqual(solver.active, active)
+
+    def test_overlapping_and_repeated_packets_complete_the_image(self):
+        image = self.images[1]
+        solver = configured(self.images[0], self.MODEL)
+        step(solver, sources=[ONE] * 8)
+        reference = solver.fork()
+        load(reference, image)
+        load(solver, image, targets=[TARGET_MATRIX], starts=[0, 0, 10] + list(range(20, 545, 25)) + [544, 544])
+        self.assertEqual(solver.pointers[TARGET_MATRIX], 576)
+        load(solver, image, targets=[TARGET_PARAMETERS], starts=(0, 16, 16, 40, 60, 54, 70))
+        self.assertEqual(solver.pointers, [576, 86])
+        for other in (solver, reference):
+            other.accept(commit_word())
+            self.assertEqual(other.status(), 0)
+        record = step(solver, sources=[ONE] * 8)
+        self.assertTrue(record.swapped)
+        self.assertEqual(record.voltages, step(reference, sources=[ONE] * 8).voltages)
+
+    def test_commit_right_after_the_last_payload_word(self):
+        # the block is idle, so the commit is taken in the cycle after the last payload word
+        image = self.images[2]
+        timing = LinkTiming()
+        solver = self.MODEL()
+        variant = LastWordNotCounted()
+        words = []
+        for target in (TARGET_MATRIX, TARGET_PARAMETERS):
+            payload = image.payload(target)
+            for start in range(0, len(payload), 32):
+                chunk = payload[start:start + 32]
+                words += [config_word(target, start, len(chunk))] + chunk
+        words.append(commit_word())
+        cycles = []
+        for word in words:
+            cycles.append(timing.send(word))
+            variant.adjacent = len(cycles) > 1 and cycles[-1] == cycles[-2] + 1
+            solver.accept(word)
+            variant.accept(word)
+        self.assertEqual(cycles[-1], cycles[-2] + 1)
+        self.assertTrue(solver.commit_pending)
+        self.assertEqual(solver.status(), 0)
+        self.assertTrue(timing.commit_pending)
+        self.assertEqual(variant.status(), 0x17)
+        self.assertTrue(step(solver, sources=[ONE] * 8).swapped)
+        self.assertFalse(step(variant, sources=[ONE] * 8).swapped)
+
+    def test_commit_one_word_short(self):
+        solver = self.MODEL()
+        load(solver, self.images[0], targets=[TARGET_MATRIX])
+        payload = self.images[0].payload(TARGET_PARAMETERS)
+        load(solver, self.images[0], targets=[TARGET_PARAMETERS], starts=(0, 32))
+        packet(solver, TARGET_PARAMETERS, 64, payload[64:85])
+        self.assertEqual(solver.pointers, [576, 85])
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+        packet(solver, TARGET_PARAMETERS, 85, payload[85:])
+        solver.accept(clear_word())
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0)
+        self.assertTrue(solver.commit_pending)
+
+    def test_swap_clears_the_pointers(self):
+        solver = configured(self.images[0], self.MODEL)
+        self.assertEqual(solver.pointers, [576, 86])
+        record = step(solver, sources=[ONE] * 8)
+        self.assertTrue(record.swapped)
+        self.assertEqual(solver.pointers, [0, 0])
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+        self.assertFalse(step(solver, sources=[ONE] * 8).swapped)
+        self.assertEqual(solver.active, 1)
+
+    def test_dropped_packets_do_not_move_the_pointers(self):
+        solver = self.MODEL()
+        payload = self.images[0].payload(TARGET_MATRIX)
+        for start in range(0, 560, 32):
+            packet(solver, TARGET_MATRIX, start, payload[start:min(start + 32, 560)])
+        self.assertEqual(solver.pointers, [560, 0])
+        packet(solver, TARGET_MATRIX, 560, payload[560:] + [0])
+        self.assertEqual(solver.status(), 0x14)
+        self.assertEqual(solver.pointers, [560, 0])
+
+        # packets refused while a commit waits for its marker
+        solver = configured(self.images[0], self.MODEL)
+        load(solver, self.images[1])
+        self.assertEqual(solver.status(), 0x15)
+        self.assertEqual(solver.pointers, [576, 86])
+        step(solver)
+        self.assertEqual(solver.pointers, [0, 0])
+
+    def test_first_error_and_second_commit(self):
+        solver = configured(self.images[0], self.MODEL)
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0)
+        step(solver)
+        solver.accept(0x60000000)
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x11)
+        solver.accept(clear_word())
+        solver.accept(commit_word())
+        solver.accept(0x60000000)
+        self.assertEqual(solver.status(), 0x17)
+
+    def test_reset_clears_the_pointers(self):
+        solver = self.MODEL()
+        load(solver, self.images[0])
+        self.assertEqual(solver.pointers, [576, 86])
+        solver.reset()
+        self.assertEqual(solver.pointers, [0, 0])
+        solver.accept(commit_word())
+        self.assertEqual(solver.status(), 0x17)
+
+
+class LoadPointerTestsFail(unittest.TestCase):
+    def test_on_variants_of_the_rule(self):
+        for variant in (CommitIgnoresPointers, PointerCountsWrites, PointersKeptAtSwap):
+            probe = type('LoadPointersOn' + variant.__name__, (LoadPointers,), {'MODEL': variant})
+            result = unittest.TestResult()
+            unittest.TestLoader().loadTestsFromTestCase(probe).run(result)
+            failed = sorted(test.id().split('.')[-1] for test, _ in result.failures + result.errors)
+            print('  %s fails %d of %d: %s' % (variant.__name__, len(failed), result.testsRun, ', '.join(failed)),
+                  flush=True)
+            self.assertGreater(len(failed), 0)
 
 
 class Properties(unittest.TestCase):

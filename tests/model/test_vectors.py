@@ -11,10 +11,12 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from check_cases import check_run, load_run
+from check_cases import check_run, detects, load_run
 from gen_cases import RUNS
 from link_timing import LinkTiming
-from sws_model import KIND_EDGE, KIND_MARKER, OP_END, OP_IDLE, OP_RESET, OP_SEND, OP_STATUS, SWITCHES, Solver, field
+from sws_model import (KIND_COMMIT, KIND_EDGE, KIND_MARKER, OP_END, OP_IDLE, OP_RESET, OP_SEND, OP_STATUS, SWITCHES,
+                       Solver, field)
+from variants import all_variants
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
 SCRATCH = os.path.join(ROOT, 'build', 'model')
@@ -66,11 +68,11 @@ class CommittedVectors(unittest.TestCase):
         shutil.rmtree(folder)
 
 
-def play(name):
-    """Yield every word of a run with its cycle, whether it falls in a packet body, the levels and
-    edges of the model before it, and the link timing."""
+def play(name, solver=None):
+    """Yield every word of a run with its cycle, the kind of packet body it falls in ('marker',
+    'config' or None), the levels and edges of the model before it, and the link timing."""
     stimulus, _ = load_run(CASES, name)
-    solver = Solver()
+    solver = solver or Solver()
     timing = LinkTiming()
     for entry in stimulus:
         op = entry >> 60
@@ -79,7 +81,7 @@ def play(name):
         if op == OP_END:
             break
         if op == OP_SEND:
-            inside = solver.body is not None
+            inside = solver.body[0] if solver.body is not None else None
             levels = list(solver.levels)
             edges = [list(items) for items in solver.edges]
             cycle = timing.send(data, argument)
@@ -124,6 +126,46 @@ class TargetedCases(unittest.TestCase):
                 cycles.add(start - markers[-1])
         print('  resets fall in step cycles %s' % sorted(cycle for cycle in cycles if cycle < 200), flush=True)
         self.assertTrue({125, 148} <= cycles)
+
+
+    def test_link_timing_follows_the_commits(self):
+        # the timing must know a dropped commit, or it would refuse the packets after it
+        for name in RUNS:
+            solver = Solver()
+            dropped = 0
+            for cycle, word, inside, _, _, timing in play(name, solver):
+                self.assertEqual(timing.commit_pending, solver.commit_pending, (name, cycle))
+                self.assertEqual(timing.pointers, solver.pointers, (name, cycle))
+                if not inside and word >> 28 == KIND_COMMIT and not solver.commit_pending:
+                    dropped += 1
+            print('  %s: commit state agrees, %d commits dropped' % (name, dropped), flush=True)
+
+    def test_markers_offered_after_the_last_word_of_a_packet(self):
+        # marker offered in the cycle after a payload word or a commit of a running step
+        found = set()
+        previous = None
+        for cycle, word, inside, _, _, timing in play('early'):
+            if not inside and word >> 28 == KIND_MARKER and previous is not None:
+                kind, step_cycle = previous
+                if cycle - timing.markers[-2] == 200 and step_cycle < 150:
+                    found.add((kind, step_cycle))
+            previous = (inside or word >> 28, timing.step_cycle(cycle)) if timing.markers else None
+        print('  markers held to cycle 200 after: %s' % sorted(found, key=str), flush=True)
+        self.assertIn(('config', 120), found)
+        self.assertIn((KIND_COMMIT, 104), found)
+
+    def test_load_pointer_variants_are_detected(self):
+        names = ['commit ignores load pointers', 'incomplete commit still taken', 'incomplete commit without error',
+                 'matrix pointer alone checked', 'parameter pointer alone checked', 'pointer moves on any write',
+                 'pointer follows highest address', 'pointers kept at a swap', 'pointers cleared at every marker',
+                 'dropped commit clears pointers', 'dropped payload moves pointer', 'reset keeps load pointers',
+                 'last payload word not counted']
+        variants = all_variants()
+        for label in names:
+            with self.subTest(variant=label):
+                hit = next((name for name in RUNS if detects(CASES, name, variants[label])), None)
+                print('  %-32s %s' % (label, hit or 'NOT DETECTED'), flush=True)
+                self.assertIsNotNone(hit)
 
 
 class CheckFails(unittest.TestCase):
