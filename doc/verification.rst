@@ -90,6 +90,13 @@ The testbench checks these rules from the ports in every cycle:
 * in a running step, no edge is accepted in cycles 0 to 39 and no configuration payload word is
   accepted unless its write cycle is free (interface document, free write cycles),
 * w_ready is low while rst_n is low, and no word is accepted then,
+* the testbench keeps its own load pointer for each memory and its own pending commit, so it
+  knows which commits are taken and which are dropped with error 7, and which configuration
+  packets are dropped with error 4 or 5, whose payload words are always ready,
+* two cycles after every accepted word other than an edge, the status shows the code that the
+  testbench predicts for that word (1, 4, 5, 6, 7 or none) while no earlier error is held, and
+  zero after a status clear,
+* sts_code is 1 to 7 while sts_err is high and zero while it is low,
 * the status equals the model's at each status check,
 * a watchdog ends a run that stops making progress.
 

@@ -112,6 +112,16 @@ module sws_link_rx (
   logic [6:0]   param_address;
   logic [6:0]   matrix_word;
 
+  logic [1:0]   load_pass;
+  logic [2:0]   load_lane;
+  logic [4:0]   load_column;
+  logic [6:0]   load_param;
+  logic         matrix_step;
+  logic         param_step;
+  logic         matrix_loaded;
+  logic         param_loaded;
+  logic         image_complete;
+
   // Decode the offered word
   assign accept = w_valid & w_ready;
   assign kind = w_data[31:28];
@@ -231,6 +241,8 @@ module sws_link_rx (
         code_pending <= 4'd4;
       end else if (take_source & ~source_on_time) begin
         code_pending <= 4'd6;
+      end else if (take_commit & ~image_complete) begin
+        code_pending <= 4'd7;
       end else begin
         code_pending <= 4'd0;
       end
@@ -241,7 +253,7 @@ module sws_link_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
-    end else if (take_commit) begin
+    end else if (take_commit & image_complete) begin
       commit_pending <= 1'b1;
     end else if (swap) begin
       commit_pending <= 1'b0;
@@ -343,6 +355,44 @@ module sws_link_rx (
   assign par_address = {~active_half, 1'b0, param_address[6:1]};
   assign par_data = {word, word};
   assign par_mask = param_address[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
+
+  // Move the load pointers over words written in order
+  assign matrix_step = payload_pending & body_matrix & (matrix_pass == load_pass) & (matrix_lane == load_lane) & (matrix_column == load_column);
+  assign param_step = payload_pending & ~body_matrix & (param_address == load_param);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pass <= 2'd0;
+      load_lane <= 3'd0;
+      load_column <= 5'd0;
+      load_param <= 7'd0;
+    end else if (swap) begin
+      load_pass <= 2'd0;
+      load_lane <= 3'd0;
+      load_column <= 5'd0;
+      load_param <= 7'd0;
+    end else begin
+      if (matrix_step) begin
+        if (load_column == 5'd23) begin
+          load_column <= 5'd0;
+          load_lane <= load_lane + 3'd1;
+          if (load_lane == 3'd7) begin
+            load_pass <= load_pass + 2'd1;
+          end
+        end else begin
+          load_column <= load_column + 5'd1;
+        end
+      end
+      if (param_step) begin
+        load_param <= load_param + 7'd1;
+      end
+    end
+  end
+
+  // Count a write in the commit's own cycle
+  assign matrix_loaded = (load_pass == 2'd3) | (matrix_step & (load_pass == 2'd2) & (load_lane == 3'd7) & (load_column == 5'd23));
+  assign param_loaded = (load_param == 7'd86) | (param_step & (load_param == 7'd85));
+  assign image_complete = matrix_loaded & param_loaded;
 
   // Report the first error until a clear
   assign error_code = (code_pending != 4'd0) ? code_pending : (edge_third ? 4'd2 : edge_early ? 4'd3 : 4'd0);

@@ -14,6 +14,7 @@ module sws_solver_tb;
   localparam int EdgeBlockedLast = 39;
   localparam int MatrixLastAddress = 575;
   localparam int ParameterLastAddress = 85;
+  localparam int SourceLastCycle = 53;
   localparam int PacketLimit = 32;
   localparam int PowerOnResetCycles = 4;
   localparam int OfferTimeout = 1000;
@@ -33,6 +34,15 @@ module sws_solver_tb;
   localparam logic [3:0] OpReset = 4'd2;
   localparam logic [3:0] OpStatus = 4'd3;
   localparam logic [3:0] OpIdle = 4'd4;
+
+  localparam int CodeNone = 0;
+  localparam int CodeUnknownKind = 1;
+  localparam int CodeInvalidPacket = 4;
+  localparam int CodeAfterCommit = 5;
+  localparam int CodeLateSource = 6;
+  localparam int CodeIncompleteImage = 7;
+  localparam int CodeLast = 7;
+  localparam int CodeNotPredicted = -1;
 
   // ports
   logic clk = 1'b0;
@@ -103,7 +113,15 @@ module sws_solver_tb;
   bit body_source = 1'b0;
   bit body_written = 1'b0;
   int body_target = 0;
+  int body_address = 0;
   bit commit_pending = 1'b0;
+  int matrix_pointer = 0;
+  int parameter_pointer = 0;
+  int code_now = CodeNotPredicted;
+  int code_history [2] = '{CodeNotPredicted, CodeNotPredicted};
+  bit commit_now = 1'b0;
+  bit [1:0] commit_history = '0;
+  logic [31:0] word_history [2] = '{32'h0, 32'h0};
   int ready_low_cycle = -1;
   bit marker_held = 1'b0;
   int marker_due_cycle = -1;
@@ -133,6 +151,11 @@ module sws_solver_tb;
   int slot_ready_checks = 0;
   int idle_ready_checks = 0;
   int markers_held = 0;
+  int commits_taken = 0;
+  int commits_dropped = 0;
+  int status_predictions = 0;
+  int taken_predictions = 0;
+  int dropped_predictions = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -228,6 +251,9 @@ module sws_solver_tb;
              ready_low_checks, idle_ready_checks);
     $display("summary: w_ready checked against the header slots in %0d cycles, %0d of them high",
              slot_checks, slot_ready_checks);
+    $display("summary: %0d commits taken and %0d dropped by the load pointers", commits_taken, commits_dropped);
+    $display("summary: status predicted in %0d cycles, after %0d taken and %0d dropped commits among them",
+             status_predictions, taken_predictions, dropped_predictions);
     if (stimulus_markers > 0 && frames_compared == 0) begin
       fail("no frame was compared although the stimulus holds markers");
     end
@@ -458,6 +484,10 @@ module sws_solver_tb;
     packet_done = 1'b0;
 
     if (body_left > 0) begin
+      code_now = CodeNone;
+      if (body_source && step_cycle(cycle) > SourceLastCycle + SourceCount - body_left) begin
+        code_now = CodeLateSource;
+      end
       if (!body_source && body_written && !block_idle(cycle + 1)) begin
         payload_in_step++;
       end
@@ -465,11 +495,23 @@ module sws_solver_tb;
         fail($sformatf("payload word for target %0d accepted in step cycle %0d, write cycle %0d is busy",
                        body_target, step_cycle(cycle), step_cycle(cycle) + 1));
       end
+
+      // move the load pointer of a written payload word
+      if (!body_source && body_written) begin
+        if (body_target == 0 && body_address == matrix_pointer) begin
+          matrix_pointer++;
+        end else if (body_target == 1 && body_address == parameter_pointer) begin
+          parameter_pointer++;
+        end
+      end
+      body_address++;
       body_left--;
       packet_done = body_left == 0;
     end else begin
+      code_now = CodeNone;
       case (word[31:28])
         KindEdge: begin
+          code_now = CodeNotPredicted;
           if (!block_idle(cycle)) begin
             edges_in_step++;
           end
@@ -494,6 +536,10 @@ module sws_solver_tb;
           end
           marker_valid = 1'b1;
           marker_cycle = cycle;
+          if (commit_pending) begin
+            matrix_pointer = 0;
+            parameter_pointer = 0;
+          end
           commit_pending = 1'b0;
           pending_cycle.push_back(cycle);
           pending_index.push_back(markers_accepted);
@@ -502,17 +548,31 @@ module sws_solver_tb;
           body_source = 1'b1;
         end
         KindConfig: begin
+          code_now = commit_pending ? CodeAfterCommit : packet_valid(word) ? CodeNone : CodeInvalidPacket;
           if (word[5:0] == 0) begin
             packet_done = 1'b1;
           end else begin
             body_left = int'(word[5:0]);
             body_source = 1'b0;
             body_target = int'(word[27:26]);
+            body_address = int'(word[25:16]);
             body_written = packet_valid(word) && !commit_pending;
           end
         end
         KindCommit: begin
-          commit_pending = 1'b1;
+          commit_now = 1'b1;
+          if (!commit_pending) begin
+            if (matrix_pointer > MatrixLastAddress && parameter_pointer > ParameterLastAddress) begin
+              commit_pending = 1'b1;
+              commits_taken++;
+              $display("commit taken at cycle %0d", cycle);
+            end else begin
+              code_now = CodeIncompleteImage;
+              commits_dropped++;
+              $display("commit dropped at cycle %0d: matrix pointer %0d, parameter pointer %0d", cycle,
+                       matrix_pointer, parameter_pointer);
+            end
+          end
           packet_done = 1'b1;
         end
         KindClear: begin
@@ -520,6 +580,7 @@ module sws_solver_tb;
           packet_done = 1'b1;
         end
         default: begin
+          code_now = CodeUnknownKind;
           packet_done = 1'b1;
         end
       endcase
@@ -623,12 +684,30 @@ module sws_solver_tb;
   // status rules between checks
   task automatic watch_status();
     logic [4:0] status;
+    logic [4:0] expected;
     status = {sts_err, sts_code};
     if (!sts_err && sts_code != 0) begin
       fail($sformatf("sts_code %0d while sts_err is low", sts_code));
     end
-    if (sts_err && (sts_code == 0 || sts_code > 6)) begin
+    if (sts_err && (sts_code == 0 || sts_code > CodeLast)) begin
       fail($sformatf("sts_err high with sts_code %0d", sts_code));
+    end
+
+    // Check the code of the word taken two cycles earlier while no earlier error is held.
+    // Edges are left out, because their errors depend on the edges before them in the step.
+    if (accepted_history[1] && code_history[1] != CodeNotPredicted
+        && (!status_previous[4] || clear_history[1])) begin
+      status_predictions++;
+      if (commit_history[1] && code_history[1] == CodeIncompleteImage) begin
+        dropped_predictions++;
+      end else if (commit_history[1]) begin
+        taken_predictions++;
+      end
+      expected = code_history[1] == CodeNone ? 5'h0 : {1'b1, 4'(code_history[1])};
+      if (status !== expected) begin
+        fail($sformatf("word %08h: err %0d code %0d two cycles later, expected err %0d code %0d",
+                       word_history[1], status[4], status[3:0], expected[4], expected[3:0]));
+      end
     end
     if (status !== status_previous) begin
       if (!status_previous[4] && sts_err && !accepted_history[1]) begin
@@ -651,6 +730,8 @@ module sws_solver_tb;
     if (monitor_on && !finished) begin
       accepted = 1'b0;
       clear_now = 1'b0;
+      code_now = CodeNotPredicted;
+      commit_now = 1'b0;
 
       if (!rst_n) begin
         if (w_ready !== 1'b0 || e_valid !== 1'b0 || e_last !== 1'b0 || e_data !== 32'h0
@@ -673,6 +754,8 @@ module sws_solver_tb;
           frame_active = 1'b0;
           marker_valid = 1'b0;
           commit_pending = 1'b0;
+          matrix_pointer = 0;
+          parameter_pointer = 0;
           body_left = 0;
           ready_low_cycle = -1;
           marker_held = 1'b0;
@@ -751,6 +834,11 @@ module sws_solver_tb;
       // keep two cycles of history for the status rules
       accepted_history = rst_n ? {accepted_history[0], accepted} : 2'b00;
       clear_history = rst_n ? {clear_history[0], clear_now} : 2'b00;
+      code_history[1] = code_history[0];
+      code_history[0] = rst_n && accepted ? code_now : CodeNotPredicted;
+      commit_history = rst_n ? {commit_history[0], commit_now} : 2'b00;
+      word_history[1] = word_history[0];
+      word_history[0] = w_data;
       accepted_now = accepted;
       offered_previous = rst_n && w_valid;
       kind_previous = w_data[31:28];
