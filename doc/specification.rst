@@ -277,10 +277,12 @@ cycle B = 5w + 1.
      - none
 
 The branch read in cycle a = B + i (i from 0 to 3) is weighted through a fixed pipeline. Its
-record and history are used in cycle a + 2, the product is formed in a + 3, the sum is rounded
-and saturated in a + 4, and J is valid in a register in cycle a + 5. In that cycle J is written
-to u_vec and its injection term is applied. The branch terms therefore fall in cycles 6 to 9, 11
-to 14 and so on, up to 41 to 44.
+record and history are used in cycle a + 2. The product is formed in two cycles: the partial
+products of the low 6 and the high 5 bits of d are registered at the end of a + 3, and their sum
+at the end of a + 4. The sum is rounded and saturated in a + 5, and J is valid in a register in
+cycle a + 6. In that cycle J is written to u_vec and its injection term is applied. The branch
+terms therefore fall in cycles 7 to 10, 12 to 15 and so on, up to 42 to 45. A product in one
+cycle missed the period by 1.7 ns in a placement where the unit was spread out (run r07).
 
 The leg's edges are used in cycles B + 2 to B + 5 and sorted in B + 6, when the leg record is
 used too. The five increments are multiplied in cycles B + 7 to B + 11 and rounded one cycle
@@ -543,10 +545,30 @@ Floorplan
 
 The die is a rectangle 1.6 times as wide as it is high, sized for 54% utilization of standard
 cells and macros over the core. The seven macros cover 0.433 mm2. With the planned 0.60 mm2 of
-standard cells, the core is (0.433 + 0.60) / 0.54 = 1.91 mm2, which gives about 1,750 by
-1,090 um. The outline is fixed from the synthesis of the trial netlist, which gave 0.722 mm2
-of cells: the core is (0.433 + 0.722) / 0.54 = 2.14 mm2, 1,854.24 by 1,152.90 um, and the die
-with its 7.56 um margin 1,869.36 by 1,168.02 um (run r05).
+standard cells, the core would be (0.433 + 0.60) / 0.54 = 1.91 mm2, about 1,750 by 1,090 um.
+
+The outline is fixed at RTL freeze from the synthesis of the frozen RTL, which gives 0.720 mm2
+of standard cells (719,874 um2, counted after every flip-flop has been replaced by its scan
+twin, against 691,618 um2 as synthesized). The core is (0.433 + 0.720) / 0.54 = 2.135 mm2. Its width is snapped to the
+0.48 um site and its height to the 3.78 um row, which gives the outline below.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - core
+     - 1,852.80
+     - 1,152.90
+     - 2.136
+   * - die, with a 7.56 um margin
+     - 1,867.92
+     - 1,168.02
+     - 2.182
+
+The aspect ratio of the die is 1.599 and the utilization at the floorplan 53.96%.
 
 The SRAM pins all lie on the macro's long bottom edge. Macros in the north row are placed R0
 (pins facing south) and macros in the south row MX (pins facing north). In the middle row u_par

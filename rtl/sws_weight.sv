@@ -34,7 +34,7 @@ module sws_weight (
   logic               reading;
   logic [4:0]         branch;
   logic [4:0]         branch_done;
-  logic [4:0]         valid;
+  logic [5:0]         valid;
 
   logic [1:0]         branch_type;
   logic [3:0]         branch_switch;
@@ -50,9 +50,14 @@ module sws_weight (
   logic [4:0]         p_1;
   logic [4:0]         n_1;
   logic signed [31:0] off_value_2;
-  logic signed [43:0] blend;
+  logic signed [39:0] blend_low;
+  logic signed [38:0] blend_high;
   logic [4:0]         p_2;
   logic [4:0]         n_2;
+  logic signed [31:0] off_value_3;
+  logic signed [43:0] blend;
+  logic [4:0]         p_3;
+  logic [4:0]         n_3;
   logic               round_up;
   logic signed [34:0] sum;
 
@@ -67,13 +72,13 @@ module sws_weight (
   // Follow each read through the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= 5'd0;
+      valid <= 6'd0;
     end else begin
-      valid <= {valid[3:0], reading};
+      valid <= {valid[4:0], reading};
     end
   end
 
-  assign weight_running = (cycle >= 8'd1) & (cycle <= 8'd43);
+  assign weight_running = (cycle >= 8'd1) & (cycle <= 8'd44);
 
   sws_clock_gate u_gate (
     .clk    (clk),
@@ -101,9 +106,14 @@ module sws_weight (
       p_1 <= 5'd0;
       n_1 <= 5'd0;
       off_value_2 <= 32'd0;
-      blend <= 44'sd0;
+      blend_low <= 40'sd0;
+      blend_high <= 39'sd0;
       p_2 <= 5'd0;
       n_2 <= 5'd0;
+      off_value_3 <= 32'd0;
+      blend <= 44'sd0;
+      p_3 <= 5'd0;
+      n_3 <= 5'd0;
     end else begin
       off_value_1 <= off_value;
       difference_1 <= difference;
@@ -111,27 +121,33 @@ module sws_weight (
       p_1 <= par_word[12:8];
       n_1 <= par_word[20:16];
 
-      // Blend by the on-time
+      // Blend by the on-time, as two partial products and their sum
       off_value_2 <= off_value_1;
-      blend <= difference_1 * signed'({1'b0, on_fraction_1});
+      blend_low <= difference_1 * signed'({1'b0, on_fraction_1[5:0]});
+      blend_high <= difference_1 * signed'({1'b0, on_fraction_1[10:6]});
       p_2 <= p_1;
       n_2 <= n_1;
+
+      off_value_3 <= off_value_2;
+      blend <= 44'(blend_low) + (44'(blend_high) <<< 6);
+      p_3 <= p_2;
+      n_3 <= n_2;
     end
   end
 
   // Round the blend by a carry into the final add
   assign round_up = blend[9] & (~blend[43] | (blend[8:0] != 9'd0));
-  assign sum = 35'(off_value_2) + 35'(signed'(blend[43:10])) + 35'(round_up);
+  assign sum = 35'(off_value_3) + 35'(signed'(blend[43:10])) + 35'(round_up);
 
-  // Hand J to the term register in cycle a + 4
-  assign term_valid = valid[3];
+  // Hand J to the term register in cycle a + 5
+  assign term_valid = valid[4];
   assign term_value = sws_pkg::sat35to32(sum);
-  assign term_p = p_2;
-  assign term_n = n_2;
+  assign term_p = p_3;
+  assign term_n = n_3;
 
-  // Write J from the term register in cycle a + 5
-  assign branch_done = {window[2:0] - 3'd1, phase[1:0]};
-  assign vec_request = valid[4];
+  // Write J from the term register in cycle a + 6, in phase i + 1 of the next window
+  assign branch_done = {window[2:0] - 3'd1, 2'(phase - 3'd1)};
+  assign vec_request = valid[5];
   assign vec_address = {step_half, 2'b00, branch_done};
 
 endmodule
