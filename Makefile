@@ -29,13 +29,18 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 include flow/flow.mk
+include scripts/own.mk
 
-# Whole flow to GDS and the full sign-off
+# Whole flow to GDS, the full sign-off and the project's own checks. The own checks run
+# even when sign-off finds misses, and make fails if either does.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Everything CI runs, in about 20 minutes
 ci: model-test vectors-check bench-ci flow-ci

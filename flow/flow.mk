@@ -42,7 +42,7 @@ define flow_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds eco flow-ci flow-ci-checks flow-ci-fault check-floorplan check-floorplan-fault flow-force
+.PHONY: synth floorplan pdn gpl place cts grt route final gds views eco flow-ci flow-ci-checks flow-ci-fault check-floorplan check-floorplan-fault flow-force
 flow-force:
 
 $(FLOW_STAMPS)/synth.sha: flow-force
@@ -114,6 +114,19 @@ grt: $(FLOW_OUT)/7_grt.odb
 route: $(FLOW_OUT)/8_route.odb
 final: $(FLOW_OUT)/9_final.odb
 gds: $(FLOW_OUT)/$(FLOW_DESIGN).gds
+
+# Hand-off views: GDS, abstract LEF, a Liberty timing model for each corner, netlist, SPEF
+# and the constraints of both modes
+VIEW_CORNERS := slow typ fast
+views: $(FLOW_OUT)/$(FLOW_DESIGN).gds $(FLOW_OUT)/9_final.odb
+	@mkdir -p $(FLOW_OUT)/views $(FLOW_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/views.tcl > $(FLOW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_OUT)/$(FLOW_DESIGN).gds $(FLOW_OUT)/9_final.v $(FLOW_OUT)/9_final.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/views/
+	@ls -l $(FLOW_OUT)/views
 
 # Timing ECO round on the routed database, started from ECO_START (default 9_final)
 eco: $(FLOW_OUT)/9_final.odb

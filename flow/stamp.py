@@ -6,6 +6,14 @@ import os
 import sys
 
 
+# Name build outputs from the build folder, so that a build folder can be moved
+def relative_name(item):
+    out = os.environ.get("FLOW_OUT", "").rstrip("/")
+    if out and item.startswith(out + "/"):
+        return "$FLOW_OUT/" + item[len(out) + 1:]
+    return item
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: stamp.py STAMP INPUT... [--setting NAME=VALUE ...]")
@@ -23,8 +31,9 @@ def main():
         with open(item, "rb") as file:
             for block in iter(lambda: file.read(1 << 20), b""):
                 file_digest.update(block)
-        digest.update(item.encode() + b"\0" + file_digest.digest())
-        lines.append(f"{file_digest.hexdigest()}  {item}")
+        name = relative_name(item)
+        digest.update(name.encode() + b"\0" + file_digest.digest())
+        lines.append(f"{file_digest.hexdigest()}  {name}")
     text = f"{digest.hexdigest()}\n" + "\n".join(lines) + "\n"
     old = None
     if os.path.exists(stamp):

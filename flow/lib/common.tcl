@@ -121,3 +121,40 @@ proc core_site {} {
   }
   error "no CoreSite in the libraries"
 }
+
+# Give every SRAM input pin a buffer of its own next to the pin, so that hold repair at
+# the SRAM pins delays only that pin and not the logic that shares its driver
+proc isolate_macro_inputs {buffer} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      set name "[$inst getName]_[[$iterm getMTerm] getName]"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set driven [odb::dbNet_create $block "isolate_$name"]
+      set cell [odb::dbInst_create $block $master "isolate_$name"]
+      $iterm disconnect
+      $iterm connect $driven
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $driven
+      lassign [$iterm getAvgXY] found x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "repair: isolated $count SRAM input pins"
+}

@@ -5,6 +5,15 @@ set_dont_use $dont_use_cells
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 estimate_parasitics -placement
 
+# Split large clock gates into local copies, and buffer their enables
+clone_clock_gates sg13g2_slgcp_1 $gate_max_sinks
+detailed_placement
+estimate_parasitics -placement
+with_scan_enable_free {
+  repair_design
+}
+detailed_placement
+
 # Build the register tree without the SRAMs, then clock the SRAMs early
 detach_sram_clocks
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \

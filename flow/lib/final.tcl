@@ -7,6 +7,10 @@ load_stage 8_route
 density_fill -rules $platform_dir/fill.json
 global_connect
 
+# Save the routed views before extraction, which drops the router's patches
+save_stage 9_final 1
+write_verilog $out_dir/9_final.v
+
 # Extract and time each corner from its own parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -17,6 +21,3 @@ foreach corner {slow fast} {
 report_stage 9_final
 report_groups 9_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_final.electrical.txt
-
-save_stage 9_final 1
-write_verilog $out_dir/9_final.v

@@ -8,6 +8,7 @@ model_sram_clock_advance
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and tie cells
+isolate_macro_inputs sg13g2_buf_2
 with_scan_enable_free {
   repair_design
 }

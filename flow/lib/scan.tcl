@@ -110,9 +110,13 @@ proc scan_drive_port {term net} {
     scan_remove_dangling $old
     return
   }
-  $term disconnect
-  scan_remove_dangling $port_net
   set label [string map {[ _ ] {}} [$term getName]]
+  $term disconnect
+
+  # The net keeps the port's name when the port leaves it, so that a netlist written from
+  # the database would join the port to the tie-off again: rename it.
+  $port_net rename ${label}_released
+  scan_remove_dangling $port_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${label}_buffer]
   set port_net [odb::dbNet_create $block ${label}_net]
   [$buffer findITerm A] connect $net

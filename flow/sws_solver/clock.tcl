@@ -101,3 +101,81 @@ proc sram_clock_candidates {root} {
   }
   return $candidates
 }
+
+# Split each clock gate whose registers exceed max_sinks into copies, one for each group of
+# nearby registers, placed at the group's centre. The tree builder clocks a gate early by
+# the insertion delay of the tree below it, which the gate's enable path loses; small
+# local groups keep that tree to one or two levels.
+proc clone_clock_gates {master max_sinks} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {$iterm ne $output} {
+          lassign [$iterm getAvgXY] found x y
+          lappend sinks [list $iterm $x $y]
+        }
+      }
+    }
+    if {[llength $sinks] <= $max_sinks} continue
+    set groups [split_by_location $sinks $max_sinks]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr clones
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set count [llength $group]
+      $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "clock: added $clones clock gate copies, at most $max_sinks registers a gate"
+  return $clones
+}
+
+# Halve a list of {item x y} across its longer side until each part has at most limit items
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}

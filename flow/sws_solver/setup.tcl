@@ -55,7 +55,10 @@ set die_aspect 1.6
 set core_margin 7.56
 set macro_halo 20.0
 set macro_channel 20.0
-set operand_channel 40.0
+# The channel between u_par and u_mtx2 is the only way across the middle row east of
+# its west end: the operand, the voltage reads of the history unit and the u_vec
+# writes all cross there. At 40 um global routing overflowed over both macros.
+set operand_channel 100.0
 set front_end_share 0.40
 set macro_rows {
   north {u_ts u_mtx0 u_mtx1}
@@ -77,7 +80,10 @@ set scan_out_port scan_out
 set scan_equivalents {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 
 # Placement
+# Pack each unit to 70% locally. At 0.60 the injection unit spread over 1.2 mm and its
+# read-add-write loop missed by 0.48 ns at the slow corner.
 set place_density 0.70
+# Repair setup to 0.1 ns of margin, since the clock tree and extraction take some back.
 set setup_margin 0.1
 set hold_margin 0.03
 
@@ -88,7 +94,8 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 100
 set sram_clock_advance 0.5
+set gate_max_sinks 64
 
 # Routing
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
