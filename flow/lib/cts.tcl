@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_place
 set_dont_use $dont_use_cells
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
-estimate_parasitics -placement
 
 # Split large clock gates into local copies, and buffer their enables
 clone_clock_gates sg13g2_slgcp_1 $gate_max_sinks

@@ -5,10 +5,10 @@ global_connect
 set_dont_use $dont_use_cells
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 model_sram_clock_advance
+isolate_macro_inputs sg13g2_buf_2
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and tie cells
-isolate_macro_inputs sg13g2_buf_2
 with_scan_enable_free {
   repair_design
 }
