@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Findings R1 to R8 come from that review. When the specification
 changed three points of the plan, it was reviewed again in the same way, with only the
 requirements, the specification and the interface document, and findings R9 to R18 come from
-that second review. Each finding below gives the failing case they worked through, its
+that second review. A third reading of the plan and the requirements found R9 again, with the
+matrix-only reload as its case, and found R19 to R21. Each finding below gives the failing case they worked through, its
 severity, the fix that the specification now carries, and the test or run that covers it. The
 state column says what has been run so far, and from which run.
 
@@ -100,11 +101,13 @@ state column says what has been run so far, and from which run.
        parameter half that was never written, and the first commit after reset with only the
        matrix loaded reads parameters left from before the reset.
      - high
-     - The interface requires a load of the complete image of both memories before every
-       commit. The block cannot detect a partial image, so this is a rule for the sender.
-     - bench run ``commit`` loads both images before each commit and checks a partial load after
-       two commits against the model
-     - passes: bench run commit (commit 56d3ecf)
+     - The interface requires a load of the complete image of both memories, in ascending
+       address order, before every commit. The receiver keeps a load pointer for each memory,
+       and a commit while either image is incomplete sets error 7 and is dropped.
+     - bench runs ``commit`` (a matrix-only reload after two commits), ``reset`` (a first
+       commit after reset that follows a matrix-only load) and ``errors`` (images loaded out of
+       order), model tests of the load pointers
+     - passes: bench runs commit, reset and errors, 65 model tests (commit 6e1ef1e)
    * - R10
      - The interface gave three readings of w_ready between packets, which put a marker after a
        payload word at cycle 200 or 201, and the latest packet starts fitted only one reading.
@@ -175,3 +178,35 @@ state column says what has been run so far, and from which run.
        TopMetal2 grid's drop is the chip's share.
      - signoff ir with feed points at the TopMetal2 crossings
      - open: ir not run yet
+   * - R19
+     - In a running step w_ready dropped only after a header. A configuration packet sent after
+       the last edge ends with a payload word, so a marker offered in the next cycle would have
+       been taken at once, mid-solve.
+     - high
+     - w_ready drops after a header without a body and after the last word of every packet
+       body, so the next header is decoded before it can be taken and waits for its slot.
+     - bench run ``early`` (edges, a parameter image and a marker offered right after its last
+       word, held to cycle 200; an edge right after the eighth source word, held to cycle 40)
+     - passes: bench run early (commit 6e1ef1e)
+   * - R20
+     - A reset of this block alone in mid-packet left the sender in the packet, and its next
+       source or payload word would be read as a header.
+     - medium
+     - The interface requires the west neighbour to be reset with the block, to abandon the
+       packet under way and to start with a header after the release.
+     - bench run ``reset`` (reset after a marker header, after three sources, after a
+       configuration header and in mid-payload, each followed by a header in the first cycle
+       after the release)
+     - passes: bench run reset (commit 6e1ef1e)
+   * - R21
+     - A first-step flag that zeroes every u_vec read also zeroes the J values that the history
+       unit reads back in the same step, so the second step starts from wrong histories.
+     - medium
+     - The flag masks only the u_hst capture register. u_vec needs no flag, because each J is
+       written in the front end before the history unit reads it in the same step. The leg
+       currents stay in the segment loop's registers and never pass through u_vec.
+     - bench runs ``workload`` and ``reset`` (a configured first step after reset with
+       switching legs and a source, then frames of the following steps against the model)
+     - passes: bench runs workload and reset (commit 6e1ef1e). In this design every J of
+       the first step is zero, because every history is zero, so a mask on u_vec reads could
+       not be seen at the ports

@@ -547,10 +547,11 @@ The die is a rectangle 1.6 times as wide as it is high, sized for 54% utilizatio
 cells and macros over the core. The seven macros cover 0.433 mm2. With the planned 0.60 mm2 of
 standard cells, the core would be (0.433 + 0.60) / 0.54 = 1.91 mm2, about 1,750 by 1,090 um.
 
-The outline is fixed at RTL freeze from the synthesis of the frozen RTL, which gives 0.720 mm2
-of standard cells (719,874 um2, counted after every flip-flop has been replaced by its scan
-twin, against 691,618 um2 as synthesized). The core is (0.433 + 0.720) / 0.54 = 2.135 mm2. Its width is snapped to the
-0.48 um site and its height to the 3.78 um row, which gives the outline below.
+The outline is fixed at RTL freeze (commit 6e1ef1e) from the synthesis of the frozen RTL,
+which gives 0.734 mm2 of standard cells (734,339 um2, counted after every flip-flop has been
+replaced by its scan twin, against 704,401 um2 as synthesized). The core is
+(0.433 + 0.734) / 0.54 = 2.161 mm2. Its width is snapped to the 0.48 um site and its height to
+the 3.78 um row, which gives the outline below (run r08).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -560,15 +561,15 @@ twin, against 691,618 um2 as synthesized). The core is (0.433 + 0.720) / 0.54 = 
      - Height (um)
      - Area (mm2)
    * - core
-     - 1,852.80
-     - 1,152.90
-     - 2.136
+     - 1,864.32
+     - 1,160.46
+     - 2.163
    * - die, with a 7.56 um margin
-     - 1,867.92
-     - 1,168.02
-     - 2.182
+     - 1,879.44
+     - 1,175.58
+     - 2.209
 
-The aspect ratio of the die is 1.599 and the utilization at the floorplan 53.96%.
+The aspect ratio of the die is 1.599 and the utilization at the floorplan 53.95%.
 
 The SRAM pins all lie on the macro's long bottom edge. Macros in the north row are placed R0
 (pins facing south) and macros in the south row MX (pins facing north). In the middle row u_par
@@ -608,6 +609,13 @@ and VSS from 75 um above the block's south edge. The feed points are the crossin
 straps with the TopMetal1 straps of the same net: about 290 for each rail on the current outline.
 ``scripts/power_sources.py`` lists them from the final DEF for the sign-off configuration's
 ``[power]`` table.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e1ef1e, with 100% line and branch coverage in the testbench and
+the outline above. A later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, and the run that shows it is recorded in ``runs/``.
 
 Changes from the reviewed plan
 ------------------------------
