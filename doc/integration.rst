@@ -8,9 +8,9 @@ the chip's only clock, ``clk``. This page lists what you need when you place it 
 Hand-off views
 --------------
 
-The views below are the hand-off set. They are rebuilt from the checkout and never committed.
-The block has not been routed yet, so none of them exists yet, and the make target that writes
-them together (``make views``) is still to be added with the routed flow.
+The views below are the hand-off set. They are rebuilt from the checkout and never committed:
+``make views`` runs the flow to the final database if needed and writes them to
+``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +25,10 @@ them together (``make views``) is still to be added with the routed flow.
      - ``sws_solver_slow.lib``, ``sws_solver_typ.lib``, ``sws_solver_fast.lib``
    * - netlist
      - ``sws_solver.v``
-   * - parasitics, one file a corner
-     - ``sws_solver_slow.spef``, ``sws_solver_fast.spef``
+   * - parasitics, extracted with the kit's rules
+     - ``sws_solver.spef``
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``func.sdc``, ``shift.sdc``
 
 Each timing view is written in an OpenROAD session that has only its own corner loaded, because
 a session with several corners gives the fast view the slow clock-to-output delays.

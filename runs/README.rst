@@ -70,3 +70,24 @@ of the stage, macros excluded.
      - not run
      - 59,343
      - 811,231
+   * - r06_tree_and_global_route
+     - 56d3ecf
+     - global route
+     - -0.370 (placement), -0.701 (tree), -2.229 (global route)
+     - -108.9, -393.7, -1,168.8
+     - +0.029
+     - 0
+     - not run
+     - 58,647 placed
+     - 806,033 placed
+   * - r07_weighting_spread
+     - 51eb74a
+     - placement
+     - -1.687
+     - -528.7
+     - +0.028
+     - not run
+     - not run
+     - 58,641 placed
+     - 804,327 placed
+
