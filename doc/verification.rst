@@ -181,3 +181,41 @@ simulated as a hand-made copy on all nine runs, which all passed. Neither is a f
 Five stuck-at faults of the edge-merge comparators only swap two boundaries at the same time.
 The segment between them lasts zero units, so no port can show them, and a model test checks
 this.
+
+Checks on netlists and layouts
+------------------------------
+
+Sign-off runs the testbench on the synthesized and on the final netlist (``gatesim``), proves
+the final netlist equal to the synthesized one (``equiv``) and matches it against the RTL
+(``rtl``). Three more checks are the project's own, in ``scripts/own.mk``, because sign-off does
+not make them. Each has a target that builds a bad input and must see the check fail on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Bad input that must fail
+   * - ``scan-flush``
+     - with scan_en high, a pattern longer than every chain is shifted into all eight scan
+       inputs of the final netlist, and each scan output must return it after exactly the
+       chain's length, which is traced from the netlist and compared with the flow's log
+     - chain 3 cut in the middle (``scan-flush-fault``)
+   * - ``four-state``
+     - an Icarus run of the RTL that starts with rst_n high and every register unknown, then
+       resets and sends one marker, in which w_ready, e_valid, e_last, sts_err and sts_code are
+       never unknown once reset has been asserted
+     - a copy of the frame transmitter whose e_valid has no reset (``four-state-fault``)
+   * - ``loop-slack``
+     - the worst setup slack of the ``segment_loop`` path group at the slow corner, from the
+       final database and the slow-corner SPEF that the sign-off run extracted, must be positive
+     - a 3 ns clock, a missing SPEF and constraints without the group (``loop-slack-fault``)
+
+``block-figures`` prints the block's utilization, the clock skew and insertion delay at the
+registers and the SRAM clock pins' lead on the registers, from the same database and SPEF. It
+judges nothing, but fails on a missing or truncated input (``block-figures-fault``).
+
+The scan shift runs without delays, with 0.05 ns added to each flip-flop's output so that the
+kit's models do not lose bits behind the clock tree. Shift timing is left to sign-off's
+``shift`` mode. The four-state run uses Icarus, which treats an unknown condition as false, so
+it can miss an unknown that a real gate would pass on.

@@ -29,6 +29,7 @@ PLACE_INPUTS := $(FLOW_OUT)/4_gpl.odb flow/lib/place.tcl $(FLOW_LIB) $(FLOW_BLOC
 CTS_INPUTS := $(FLOW_OUT)/5_place.odb flow/lib/cts.tcl $(FLOW_LIB) $(FLOW_BLOCK_DIR)/clock.tcl
 GRT_INPUTS := $(FLOW_OUT)/6_cts.odb flow/lib/grt.tcl $(FLOW_LIB)
 ROUTE_INPUTS := $(FLOW_OUT)/7_grt.odb flow/lib/route.tcl $(FLOW_LIB)
+ECO_INPUTS := $(FLOW_OUT)/8_route.odb $(FLOW_BLOCK_DIR)/eco.tcl $(FLOW_LIB)
 FINAL_INPUTS := $(FLOW_OUT)/8_route.odb flow/lib/final.tcl $(FLOW_LIB)
 GDS_INPUTS := $(FLOW_OUT)/9_final.def flow/lib/gds.py $(FLOW_BLOCK_DIR)/setup.tcl
 
@@ -61,6 +62,8 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_OUT)/6_cts.odb flow-force
 	@$(PYTHON) flow/stamp.py $@ $(GRT_INPUTS)
 $(FLOW_STAMPS)/route.sha: $(FLOW_OUT)/7_grt.odb flow-force
 	@$(PYTHON) flow/stamp.py $@ $(ROUTE_INPUTS)
+$(FLOW_STAMPS)/eco.sha: $(FLOW_OUT)/8_route.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(ECO_INPUTS)
 $(FLOW_STAMPS)/final.sha: $(FLOW_OUT)/8_route.odb flow-force
 	@$(PYTHON) flow/stamp.py $@ $(FINAL_INPUTS)
 $(FLOW_STAMPS)/gds.sha: $(FLOW_OUT)/9_final.def flow-force
@@ -97,6 +100,14 @@ $(FLOW_OUT)/7_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(call flow_stage,grt)
 $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_stage,route)
+$(FLOW_OUT)/8_eco.odb: $(FLOW_STAMPS)/eco.sha
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: eco started"
+	@start=$$(date +%s); \
+	if ! FLOW_LIB_DIR=flow/lib $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1; then \
+	  tail -n 30 $(FLOW_LOGS)/eco.log; echo "flow: eco failed, see $(FLOW_LOGS)/eco.log"; exit 1; fi; \
+	echo "flow: eco done in $$(( $$(date +%s) - start )) s"
+	@cat $(FLOW_REPORTS)/8_eco_before.slack.txt $(FLOW_REPORTS)/8_eco_after.slack.txt
 $(FLOW_OUT)/9_final.odb $(FLOW_OUT)/9_final.def: $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 $(FLOW_OUT)/$(FLOW_DESIGN).gds: $(FLOW_STAMPS)/gds.sha
@@ -112,6 +123,7 @@ place: $(FLOW_OUT)/5_place.odb
 cts: $(FLOW_OUT)/6_cts.odb
 grt: $(FLOW_OUT)/7_grt.odb
 route: $(FLOW_OUT)/8_route.odb
+eco: $(FLOW_OUT)/8_eco.odb
 final: $(FLOW_OUT)/9_final.odb
 gds: $(FLOW_OUT)/$(FLOW_DESIGN).gds
 
@@ -125,14 +137,10 @@ views: $(FLOW_OUT)/$(FLOW_DESIGN).gds $(FLOW_OUT)/9_final.odb
 	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/lib/views.tcl > $(FLOW_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW_OUT)/$(FLOW_DESIGN).gds $(FLOW_OUT)/9_final.v $(FLOW_OUT)/9_final.spef $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/views/
+	cp $(FLOW_OUT)/$(FLOW_DESIGN).gds $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/views/
+	cp $(FLOW_OUT)/9_final.v $(FLOW_OUT)/views/$(FLOW_DESIGN).v
+	cp $(FLOW_OUT)/9_final.spef $(FLOW_OUT)/views/$(FLOW_DESIGN).spef
 	@ls -l $(FLOW_OUT)/views
-
-# Timing ECO round on the routed database, started from ECO_START (default 9_final)
-eco: $(FLOW_OUT)/9_final.odb
-	@mkdir -p $(FLOW_LOGS)
-	FLOW_LIB_DIR=flow/lib $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/eco.log; exit 1; }
-	@cat $(FLOW_REPORTS)/eco_before.slack.txt $(FLOW_REPORTS)/eco_after.slack.txt
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_OUT)/4_gpl.odb

@@ -7,6 +7,17 @@ load_stage 8_route
 density_fill -rules $platform_dir/fill.json
 global_connect
 
+# Give every net that shares its name with an instance a name of its own. SPEF lists nets
+# and instances in one name map, so such a pair leaves the net's pins unannotated.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets named like an instance"
+
 # Save the routed views before extraction, which drops the router's patches
 save_stage 9_final 1
 write_verilog $out_dir/9_final.v

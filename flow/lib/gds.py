@@ -42,10 +42,12 @@ def main():
     if top is None:
         sys.exit(f"gds: no cell {args.top} in the DEF")
 
-    # Replace the LEF abstracts by the cell layouts
+    # Replace the LEF abstracts by the cell layouts. The DEF reader puts vias and the
+    # metal fill in cells of their own, which are kept.
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
-            cell.clear()
+        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_") or cell.name == f"{args.top}_DEF_FILL":
+            continue
+        cell.clear()
     for path in layouts:
         print(f"gds: merging {path}")
         layout.read(path)

@@ -1,18 +1,20 @@
-# sws_solver timing ECO round on the routed database
+# Timing ECO on the routed database
 
 source [file join $::env(FLOW_LIB_DIR) common.tcl]
 set ::clock_tree_built 1
-set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "9_final"}]
-load_stage $start
+load_stage 8_route
 set_dont_use $dont_use_cells
 
-# Time each corner from the extracted parasitics of the start database
+# Time each corner from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/$start.spef
+  read_spef -corner $corner $out_dir/8_route.spef
 }
-report_groups eco_before
+report_groups 8_eco_before
 
-# Keep every placed cell where it is; only new and resized cells may move
+# Hold every placed cell; only new and resized cells may move
 set held {}
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -23,17 +25,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Repair on the routed wires, then route the touched nets again
+# Repair against the routed parasitics, to a smaller margin than before routing
+set eco_setup_margin 0.05
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_hold
+
+# Resize and swap pins only, on the extracted parasitics, so that no net changes its
+# shape. Under global_route -start_incremental the resizer stopped with RSZ-0074, since it
+# could not rebuild a net's tree from the routed database's global routes.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_pin_swap
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Unroute every net on a new, resized or moved cell
+# Unroute every net on a new, resized or moved cell, and route them again
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -51,17 +56,25 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64
+puts "eco: [dict size $touched] nets routed again along their global routes"
 filler_placement $fill_cells
 global_connect
+check_placement -verbose
+detailed_route -output_drc $report_dir/8_eco.drc.rpt -droute_end_iter 64 -verbose 1
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/10_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/10_eco.spef
+# Repair the antenna faults that the detailed routes show, and route again
+foreach round {1 2} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $report_dir/8_eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
-report_groups eco_after
-save_stage 10_eco 1
-write_verilog $out_dir/10_eco.v
+check_antennas -report_file $report_dir/8_eco.antenna.rpt
+save_stage 8_eco
+
+# Report from fresh parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/8_eco.spef
+}
+report_groups 8_eco_after
