@@ -30,7 +30,8 @@ state column says what has been run so far, and from which run.
        supply pins.
      - signoff grid, macros, ir and lvs on the first routed run; the floorplan check of strap
        layers and directions
-     - open: the floorplan check of strap layers and directions passes (r05); no routed run yet
+     - passes: signoff grid, macros, ir (0.12% on VDD) and lvs on the routed layout, every SRAM
+       supply pin reached, and the floorplan check of strap layers and directions (r08)
    * - R2
      - In sustained traffic the next step's edges arrive while u_ts is read and the next marker
        is offered long before cycle 200. A registered w_ready was set before the word was
@@ -53,7 +54,7 @@ state column says what has been run so far, and from which run.
        entry. Configuration does not survive reset.
      - bench run ``reset`` (reset inside packets and in mid-frame, then a marker in the first
        cycle after release, against the model); the four-state Icarus run after reset
-     - bench run reset passes (commit 56d3ecf); the four-state Icarus run is not written yet
+     - passes: bench run reset (commit 6e1ef1e) and the four-state Icarus run (``make four-state``, r08)
    * - R4
      - With 6 lanes the step ran past cycle 199 and collided with the next front end on u_hst
        and u_par.
@@ -88,7 +89,10 @@ state column says what has been run so far, and from which run.
        cells. The SRAM clock pins are clocked about 0.5 ns early.
      - cell count at synthesis and at placement against the budget; setup and hold at the SRAM
        pins in the first routed sign-off run
-     - open: 52,626 cells at synthesis and 59,408 at placement (r03) against 36,000; SRAM pins not yet timed after routing
+     - SRAM pins pass: in OpenSTA on the r08 database with the sign-off SPEF, one corner a
+       session, setup at the SRAM inputs +0.210 ns, reads from the SRAM outputs +0.797 ns and hold
+       at the SRAM inputs +0.014 ns. Cell count open: 53,814 synthesized and 63,042 placed (r08)
+       against 36,000
    * - R8
      - A marker packet with a gap made the later source words parse as headers.
      - medium
@@ -163,21 +167,21 @@ state column says what has been run so far, and from which run.
      - The port table says that scan_out is driven by the chains after stitching. Equivalence
        leaves the scan ports out.
      - scan shift simulation of the final netlist
-     - open: no scan shift simulation yet
+     - passes: scan shift through all 8 chains of the final netlist (``make scan-flush``, r08)
    * - R17
      - No port budget was given for rst_n or the scan ports.
      - low
      - The specification gives 3.4 ns in and 3.0 ns out in func, and half the period in shift,
        as the limits do.
      - signoff sdc and early checks
-     - passes: signoff sdc and early checks on the placed design (r05)
+     - passes: signoff sdc and constrained on the routed design in both modes (r08)
    * - R18
      - The 3% drop limit was not split between the chip's TopMetal2 feed and the block's grid.
      - low
      - The block's 3% is counted from the chip's feed points on the TopMetal1 straps. The
        TopMetal2 grid's drop is the chip's share.
      - signoff ir with feed points at the TopMetal2 crossings
-     - open: ir not run yet
+     - passes: signoff ir from the TopMetal2 feed points, 0.12% on VDD and 0.10% on VSS (r08)
    * - R19
      - In a running step w_ready dropped only after a header. A configuration packet sent after
        the last edge ends with a payload word, so a marker offered in the next cycle would have
