@@ -10,6 +10,7 @@
     "rtl/sws_link_rx.sv",
     "rtl/sws_step_seq.sv",
     "rtl/sws_ontime.sv",
+    "rtl/sws_segloop_step.sv",
     "rtl/sws_segloop_core.sv",
     "rtl/sws_segloop.sv",
     "rtl/sws_weight.sv",

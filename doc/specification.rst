@@ -152,7 +152,10 @@ cycle, with the leg current i (Q11.20) and the conduction bit c as its only stat
 The five segments of one leg issue in consecutive cycles, so the select, the saturating add, the
 clamp at zero, the sign test and the bit update all lie in one cycle. This is the block's
 critical one-cycle path. Its registers sit in module ``sws_segloop_core`` and form the timing
-path group ``segment_loop``, on which no exception is allowed. The current and the bit of every
+path group ``segment_loop``, on which no exception is allowed. The step is computed twice, from the kept
+current and from the leg's start state, and the first-segment select is made after the two
+adders, so that it is not part of the loop path. In run r08, where the select came ahead of the
+adder, the loop's worst path at sign-off started at the select's register and missed by 0.06 ns. The current and the bit of every
 leg are kept from step to step and cleared by reset. After the last segment of a step, the leg's
 current is its injection value.
 

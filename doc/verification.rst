@@ -174,9 +174,16 @@ simulated as a hand-made copy on all nine runs, which all passed. Neither is a f
        the first product and the writeback takes the result only at the end of a pass
    * - ``u_ts.enable`` stuck at 1
      - adds reads of address 0 in idle cycles, which the segment loop never samples
+   * - a bit of ``current`` stuck at 0 in the non-zero test of ``u_seg.u_core.u_start_step``
+     - that test only matters when the leg does not conduct and both gates are off, and a leg
+       that does not conduct always holds a current of zero, because the loop writes the
+       current and the bit together (``i' = 0`` whenever ``c' = 0``) and reset clears both
    * - ``u_inj.g_node[15].sum_held`` never reset
      - no term reaches a node between a reset and the next marker, and every step clears the
        sums in cycle 1
+
+The survivor in ``u_start_step`` came with the default draw after the loop core was split into
+two steps; the draws with ``--seed 2`` and ``--seed 3`` have not been run on that RTL.
 
 Five stuck-at faults of the edge-merge comparators only swap two boundaries at the same time.
 The segment between them lasts zero units, so no port can show them, and a model test checks
