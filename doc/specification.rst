@@ -620,6 +620,16 @@ The RTL is frozen at commit 6e1ef1e, with 100% line and branch coverage in the t
 the outline above. A later change to ``rtl/`` needs a reason from a report, a review finding or
 a failing test, and the run that shows it is recorded in ``runs/``.
 
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 83d9a4b
+     - the segment loop's first-segment select moves after the adders
+     - ``segment_loop`` missed by 0.059 ns at sign-off in run r08
+
 Changes from the reviewed plan
 ------------------------------
 

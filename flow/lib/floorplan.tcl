@@ -29,6 +29,16 @@ set size [exec $::env(PYTHON) $flow_lib_dir/../die_size.py --cell-area $cell_are
   --utilization $target_utilization --aspect $die_aspect --margin $core_margin --site {*}$site_size \
   --report $report_dir/die_size.txt]
 lassign $size die_width die_height core_llx core_lly core_urx core_ury
+
+# From RTL freeze on, the outline is the frozen one, and the derived size is only reported
+if {[info exists ::frozen_die]} {
+  lassign $::frozen_die die_width die_height
+  set core_llx $core_margin
+  set core_lly $core_margin
+  set core_urx [expr {$die_width - $core_margin}]
+  set core_ury [expr {$die_height - $core_margin}]
+  puts [format "floorplan: frozen outline %.2f x %.2f um, derived %s" $die_width $die_height [lrange $size 0 1]]
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury] -site CoreSite
 

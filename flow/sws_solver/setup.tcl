@@ -51,6 +51,8 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set target_utilization 0.54
+# Outline frozen with the RTL (commit 6e1ef1e): 54% at 1.6:1 for the frozen netlist
+set frozen_die {1879.44 1175.58}
 set die_aspect 1.6
 set core_margin 7.56
 set macro_halo 20.0
