@@ -65,7 +65,7 @@ proc scan_stitch_chains {chains} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set in_net [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    set in_net [scan_input_net [$block findBTerm "$::scan_in_port\[$chain\]"]]
     set out_term [$block findBTerm "$::scan_out_port\[$chain\]"]
     set previous $in_net
     for {set index $first} {$index <= $last} {incr index} {
@@ -78,6 +78,37 @@ proc scan_stitch_chains {chains} {
     scan_drive_port $out_term $previous
     puts "scan: chain $chain has [expr {$last - $first + 1}] flip-flops"
   }
+}
+
+# The buffered net of a scan input port. The ports are unread until the chains exist, so
+# buffer_ports leaves them without a buffer, and one is added here.
+proc scan_input_net {term} {
+  set block [ord::get_db_block]
+  set net [$term getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  set label [string map {[ _ ] {}} [$term getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${label}_buffer]
+  set buffered [odb::dbNet_create $block ${label}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  scan_place_at_pin $buffer $term
+  return $buffered
+}
+
+# Put a new buffer inside the core next to its pin; legalization finishes the job.
+proc scan_place_at_pin {buffer term} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [[lindex [$term getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # The net on Q, made when Q is open
@@ -122,14 +153,7 @@ proc scan_drive_port {term net} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
   $term connect $port_net
-
-  # Put the new buffer inside the core next to its pin; legalization finishes the job.
-  set core [$block getCoreArea]
-  set pin [[lindex [$term getBPins] 0] getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  scan_place_at_pin $buffer $term
 }
 
 # Remove a tie cell or buffer that is left driving nothing
@@ -155,7 +179,7 @@ proc scan_chain_lengths {} {
   set lengths {}
   set twins [dict values $::scan_equivalents]
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-    set net [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    set net [scan_input_net [$block findBTerm "$::scan_in_port\[$chain\]"]]
     set length 0
     while {1} {
       set next ""
