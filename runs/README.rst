@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something has a record in this folder. The table gives its main
 figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps of setup
-uncertainty, from placement parasitics before the clock tree (ideal clocks, the SRAM clock pins
-0.5 ns early). Hold is the worst of the slow and fast corners. Area is the standard-cell area
-of the stage, macros excluded.
+uncertainty, at the last stage the run reached: before the clock tree it comes from placement
+parasitics with ideal clocks and the SRAM clock pins 0.5 ns early, and for a routed run from the
+sign-off run's extraction. Hold is the worst of the slow and fast corners. Area is the
+standard-cell area of the stage, macros excluded. ``signoff.csv`` holds the main figures of the
+last full sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -90,4 +92,23 @@ of the stage, macros excluded.
      - not run
      - 58,641 placed
      - 804,327 placed
-
+   * - r08_first_full_pass
+     - 6e1ef1e
+     - sign-off
+     - -2.615
+     - -734.3
+     - -0.008
+     - 0
+     - 0 (router), deck passes
+     - 63,042 placed
+     - 893,768 placed
+   * - r09_lane_placement_study
+     - 6e1ef1e
+     - placement
+     - -0.147 to -1.986
+     - -0.7 to -473.8
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - not recorded

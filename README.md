@@ -7,77 +7,89 @@ freewheeling legs through their sub-step segments, solves a 24-node network with
 inverse matrix on 8 MAC lanes, and sends the 24 node voltages east, the last word exactly 148
 cycles after the marker. It is one flat block with seven SRAM macros.
 
-![Placement, cells coloured by unit](doc/images/placement.png)
+![Routed block, cells coloured by unit](doc/images/layout.png)
 
-The picture shows the placed block (run r05): MAC lanes in red, writeback orange,
-injection green, weighting cyan, segment loop purple, history pink, on-time extractor olive,
-receiver blue, SRAM macros dark grey.
+The picture shows the routed block of run r08: MAC lanes in red, writeback orange, injection
+green, weighting cyan, segment loop purple, history pink, on-time extractor olive, receiver
+blue, SRAM macros dark grey.
 
 ## Targets and results
 
-Function figures come from `make bench-ci` and `signoff run --only coverage` at commit 56d3ecf,
-layout figures from run r05 (`make place`) at the same commit. The block has not been routed,
-so every timing figure rests on placement parasitics and ideal clocks, and it is not signed off.
+All figures below come from commit 2415234 (RTL frozen at 6e1ef1e): the function figures from
+`signoff run` on that RTL, the layout and timing figures from run r08, the first full pass to GDS
+with the whole sign-off run in both modes. The sign-off verdict of r08 is SIGNOFF FAIL (24 checks passed,
+5 failed): every miss stands in `signoff/pending` with its figure, and nothing is signed off
+yet. Later commits move the segment loop's first-segment select after its adders, buffer the
+scan inputs, repair antennas after detailed routing and hold the frozen outline in the flow,
+each for a miss of r08; they have not been through a full run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps | WNS 0 or better | -0.131 ns after placement (trial bar -0.375 ns met) | r05 |
-| Hold at the slow and fast corners, 50 ps | 0 or better | +0.023 ns after placement | r05 |
-| `segment_loop` path group, slow corner | positive slack | +0.680 ns after placement | r05 |
-| Latency, marker to last frame word | at most 192 cycles, the same in every run | 148 cycles in all 9 runs (spread 0) | bench |
-| Throughput, sustained workload | one step every 200 cycles | 200 cycles | bench |
-| Standard cells as placed | about 33,000 (ceiling in the limits 66,000) | 59,343 placed, 52,626 synthesized | r05 |
-| Outline | rectangle 1.6:1, 54% starting utilization | 1,869.36 x 1,168.02 um (1.60:1), 54.0% at floorplan, 58% after placement | r05 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set by the flow and held by `scripts/check_floorplan.py`; not routed yet | r05 |
-| Static IR drop | 3% per rail | not run | none |
-| DRC, LVS, antennas | clean | not run | none |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | bench |
-| Coverage | 90% of lines and branches | 100% and 100% | coverage |
+| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -2.615 ns, 1,214 of 10,699 endpoints (lane 6 placed south of u_mtx2) | r08 |
+| Hold at the slow and fast corners, 50 ps | 0 or better | -0.008 ns at one scan input, both modes | r08 |
+| Reset recovery, slow corner | 0 or better | -0.069 ns, 2 endpoints | r08 |
+| `segment_loop` path group, slow corner | positive slack | -0.059 ns (`make loop-slack`), +0.240 ns with the flow's own extraction | r08 |
+| Latency, marker to last frame word | at most 192 cycles, the same in every run | 148 cycles in all 9 runs, on the RTL and both netlists (spread 0) | r08 |
+| Throughput, sustained workload | one step every 200 cycles | 200 cycles | r08 |
+| Standard cells as placed | about 33,000 (ceiling in the limits 66,000) | 63,042 placed, 53,814 synthesized | r08 |
+| Outline | rectangle 1.6:1, 54% starting utilization | 1,879.44 x 1,175.58 um (1.599:1), 53.95% at floorplan, 61.3% routed with macros | r08 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; sign-off routing passes | r08 |
+| Static IR drop | 3% per rail | 0.12% on VDD, 0.10% on VSS at 36.7 mW | r08 |
+| DRC (kit deck), LVS | clean | both pass (the deck's density rules were not run, the SRAMs are the kit's black boxes) | r08 |
+| Antennas | none | 20 nets over the ratio of 200 | r08 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 38 slew and 22 capacitance misses, 7 scan inputs without a buffer | r08 |
+| Scan | 8 chains, full scan | 8 chains of 626 or 627 flip-flops, every one shifts (`make scan-flush`) | r08 |
+| Equivalence, gate-level runs | hold | final netlist equal to the synthesized one, gatesim passes on both | r08 |
+| Mutants | 85% of 30 and 70% of 20 | 100% and 95% | r08 |
+| Coverage | 90% of lines and branches | 100% and 100% | r08 |
 
 ## Closed and open
 
 Closed:
 
 - the specification, interface, verification plan, integration notes and the review table of
-  findings R1 to R18 (`doc/`),
+  findings R1 to R21 (`doc/`), with the RTL freeze at commit 6e1ef1e and the outline derived
+  from it,
 - the bit-exact reference model and its vectors, the full-size RTL (8 lanes, seven SRAM macros)
-  and the self-checking testbench, which pass `signoff run --only lock,design,bench,mutants`
-  and coverage,
-- the constraints of both modes, which pass `signoff run --early` on the placed design,
-- the flow through placement on the designed floorplan, with placed timing within 5% of the
-  period.
+  and the self-checking testbench, which pass bench, coverage and mutants, and gate-level runs
+  on the synthesized and final netlists,
+- the flow from RTL to GDS with scan, clock gate copies, the early SRAM clocks, routing, fill and
+  the hand-off views (`make views`), and the first full sign-off run in both modes (r08):
+  placement, grid, macros, routing, IR drop, LVS, equivalence, crossings and the constraint
+  checks pass,
+- the own checks: scan shift through all 8 chains, the four-state reset run, the block figures.
 
-Open:
+Open (each with a row in `signoff/pending`):
 
-- clock tree, routing, GDS and the whole sign-off run in both modes: not run yet, so nothing is
-  signed off and `signoff/pending` does not exist yet,
-- the own scripts that the sign-off needs besides the command (scan shift through every chain,
-  four-state reset run in Icarus, the `segment_loop` slack from extracted parasitics),
-- the cell count: 59,343 placed cells against the requirement's estimate of about 33,000 and the
-  36,000 of finding R7,
-- 287 placed endpoints still fail by up to 0.131 ns, one SRAM address pin is over its slew limit,
-  and one MAC lane is placed outside the lane band,
-- global placement is sensitive to small netlist changes (run r04), and no region or fence holds
-  the units yet,
-- RTL freeze and the die outline in the limits, and coverage in CI, which follow the first full
-  sign-off run.
+- setup: lane 6 is placed south of u_mtx2, so its coefficient and accumulator paths cross the
+  middle macro row (-2.615 ns). A placement study (r09) found the cause but no setting that
+  keeps every lane in the lane band yet,
+- the `segment_loop` group misses by 0.059 ns at sign-off, through the fan-out of the loop's
+  `first` register,
+- reset recovery (-0.069 ns), one scan-input hold miss (-0.008 ns) and the unbuffered scan inputs,
+  slew and capacitance misses, 20 antenna nets, clock slew at 7 pins of the typical corner,
+- the routed ECO stage (`make eco`) stops in OpenROAD's resizer (r08), so no ECO has run,
+- the cell count: 63,042 placed cells against the requirement's estimate of about 33,000,
+- metal density: the sign-off DRC run did not check it (r08).
 
 ## Using the repository
 
 The project needs these tools on the PATH: `signoff` (the sign-off command of this machine),
-OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Python 3 with the `klayout` module
-(`$PYTHON_EXE`), and the IHP SG13G2 PDK in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`.
-Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before
-you start; everything built goes there.
+OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
+the `klayout` module (`$PYTHON_EXE`), and the IHP SG13G2 PDK in `$PDK_ROOT` with the flow
+platform in `$FLOW_HOME`. Make `build/` a link to a folder outside the checkout (for example
+under `/var/cache`) before you start; everything built goes there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command (about 20 minutes): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
 | `make model-test` | the reference model's own tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
-| `make place` | synthesis, floorplan, power grid and placement in `build/flow/` |
-| `make signoff` | the whole flow to GDS and the full sign-off run |
+| `make place`, `make route`, `make gds` | the flow in `build/flow/`, stage by stage, each stage redone only when its inputs change |
+| `make signoff` | the whole flow to GDS, the full sign-off run in both modes and the own checks |
+| `make own-checks`, `make own-faults` | the own checks (scan shift, four-state reset, `segment_loop` slack, block figures) and the runs that show each of them failing on a bad input |
+| `make views` | the hand-off views in `build/flow/views/` |
 
 ## Contents
 
@@ -91,5 +103,5 @@ you start; everything built goes there.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow library, the block's flow files and Python helpers |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `runs/` | the run table and the records of the runs that decided something |
+| `runs/` | the run table, the records of the runs that decided something, report excerpts |
 | `scripts/` | the project's own checks and helpers |
