@@ -331,12 +331,23 @@ def check_scan(check, design, settings):
             if inst == "PIN":
                 port_net[pin] = name
     loads = {}
+    buffer_out = {}
+    buffer_in = {}
     for name, net in design["nets"].items():
         loads[name] = [inst for inst, pin in net["pins"] if pin == "SCD" and inst in flops]
+        for inst, pin in net["pins"]:
+            if inst != "PIN" and design["components"].get(inst, {}).get("master", "").startswith("sg13g2_buf_"):
+                if pin == "X":
+                    buffer_out[inst] = name
+                elif pin == "A":
+                    buffer_in.setdefault(name, []).append(inst)
     seen = set()
     lengths = []
     for chain in range(chains):
         net = port_net.get(f"scan_in[{chain}]")
+        # Step through the port buffer
+        if net is not None and not loads.get(net) and len(buffer_in.get(net, [])) == 1:
+            net = buffer_out.get(buffer_in[net][0])
         length = 0
         while net is not None and len(loads.get(net, [])) == 1 and loads[net][0] not in seen:
             flop = loads[net][0]

@@ -14,5 +14,17 @@ check_placement -verbose
 
 detailed_route -output_drc $report_dir/8_route.drc.rpt -output_maze $report_dir/8_route.maze.log \
   -droute_end_iter 64 -verbose 1
+
+# Repair the antenna faults that the detailed routes show, with room for the diodes, and
+# route again. Repair at global route alone left 20 nets over the ratio in run r08.
+remove_fillers
+foreach round {1 2} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $report_dir/8_route.drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 check_antennas -report_file $report_dir/8_route.antenna.rpt
 save_stage 8_route
