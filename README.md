@@ -59,15 +59,20 @@ Closed:
   checks pass,
 - the own checks: scan shift through all 8 chains, the four-state reset run, the block figures.
 
-Open (each with a row in `signoff/pending`):
+Open (each miss of r08 has a row in `signoff/pending`):
 
 - setup: lane 6 is placed south of u_mtx2, so its coefficient and accumulator paths cross the
   middle macro row (-2.615 ns). A placement study (r09) found the cause but no setting that
   keeps every lane in the lane band yet,
-- the `segment_loop` group misses by 0.059 ns at sign-off, through the fan-out of the loop's
-  `first` register,
-- reset recovery (-0.069 ns), one scan-input hold miss (-0.008 ns) and the unbuffered scan inputs,
-  slew and capacitance misses, 20 antenna nets, clock slew at 7 pins of the typical corner,
+- the `segment_loop` group missed by 0.059 ns at sign-off, through the select of the loop's
+  first segment; commit 83d9a4b moves the select after the adders (bench, coverage and mutants
+  pass), not yet through a layout run,
+- reset recovery (-0.069 ns), slew and capacitance misses, and clock slew at 7 pins of the
+  typical corner,
+- the unbuffered scan inputs and their hold miss (-0.008 ns): the stitch buffers them since
+  commit eccb2a0 (checked at global placement), and 20 antenna nets: the route stage repairs
+  antennas after detailed routing since commit 9a3098f (on r08's routed database: 20 nets to 0,
+  no router violation). Neither has been through a full run yet,
 - the routed ECO stage (`make eco`) stops in OpenROAD's resizer (r08), so no ECO has run,
 - the cell count: 63,042 placed cells against the requirement's estimate of about 33,000,
 - metal density: the sign-off DRC run did not check it (r08).
