@@ -89,8 +89,8 @@ state column says what has been run so far, and from which run.
        cells. The SRAM clock pins are clocked about 0.5 ns early.
      - cell count at synthesis and at placement against the budget; setup and hold at the SRAM
        pins in the first routed sign-off run
-     - SRAM pins pass: in OpenSTA on the r08 database with the sign-off SPEF, one corner a
-       session, setup at the SRAM inputs +0.210 ns, reads from the SRAM outputs +0.797 ns and hold
+     - SRAM pins pass: in a one-off OpenSTA query on the r08 database with the sign-off SPEF,
+       one corner a session, which is not kept as a script, setup at the SRAM inputs +0.210 ns, reads from the SRAM outputs +0.797 ns and hold
        at the SRAM inputs +0.014 ns. Cell count open: 53,814 synthesized and 63,042 placed (r08)
        against 36,000
    * - R8
