@@ -130,3 +130,28 @@ Not checked
 The flow's report and the sign-off extraction differ by 0.56 ns of WNS. The flow extracts with
 the kit's nominal rules, and sign-off scales the capacitance by 1.12 for the slow corner, so the
 flow's figures after routing are optimistic.
+
+After the run
+-------------
+
+Four misses got a fix that was checked short of a full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Fix
+     - Check
+   * - 83d9a4b
+     - the loop's first-segment select after the adders
+     - bench 9 of 9, coverage 100%, mutants pass
+   * - eccb2a0
+     - a buffer on every scan input port
+     - global placement of the current RTL: each scan_in drives its buffer, chains of 626 or 627
+   * - 9a3098f
+     - antenna repair after detailed routing, with the fill taken out and put back
+     - on a copy of r08's routed database: ``Found 20 net violations`` before, ``Found 0 net
+       violations`` after two rounds, the router ending with no violation
+   * - c250106
+     - the frozen outline held in ``setup.tcl``
+     - ``make pdn`` on the current RTL: derived width 1,882.80 um, frozen 1,879.44 um used
