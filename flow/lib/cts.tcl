@@ -1,7 +1,7 @@
 # Clock tree stage
 source [file join [file dirname [info script]] common.tcl]
 load_stage 5_place
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 
 # Split large clock gates into local copies, and buffer their enables
@@ -9,7 +9,7 @@ clone_clock_gates sg13g2_slgcp_1 $gate_max_sinks
 detailed_placement
 estimate_parasitics -placement
 with_scan_enable_free {
-  repair_design
+  repair_design -max_wire_length $repair_max_wire_um
 }
 detailed_placement
 

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 6_cts
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 
 # Route on Metal2 to Metal5, with Metal2 and Metal3 kept freer for pin access
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -15,6 +15,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_grt
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains
 repair_hold
 global_route -start_incremental
 detailed_placement

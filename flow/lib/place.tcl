@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 4_gpl
 global_connect
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 model_sram_clock_advance
 isolate_macro_inputs sg13g2_buf_2
@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and tie cells
 with_scan_enable_free {
-  repair_design
+  repair_design -max_wire_length $repair_max_wire_um
 }
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
@@ -30,7 +30,7 @@ repair_hold
 # Repair what timing repair left over the slew and capacitance limits
 estimate_parasitics -placement
 with_scan_enable_free {
-  repair_design
+  repair_design -max_wire_length $repair_max_wire_um
 }
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,7 @@
 source [file join $::env(FLOW_LIB_DIR) common.tcl]
 set ::clock_tree_built 1
 load_stage 8_route
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 
 proc report_electrical {name} {
   set file $::report_dir/$name.electrical.txt
@@ -56,7 +56,10 @@ with_scan_enable_free {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_buffer_chains
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_hold
+remove_buffer_chains
 rename design_is_routed {}
 rename routed_design_check design_is_routed
 report_groups 8_eco_repaired
@@ -147,3 +150,26 @@ save_stage 8_eco
 extract_corners 8_eco
 report_groups 8_eco_after
 report_electrical 8_eco_after
+
+# Keep the ECO only if the slow corner's worst setup slack, from the same extraction
+# before and after, did not get worse. Run r11's ECO took it from -2.171 to -4.706 ns
+# while the resizer's own estimate read -2.000. A rejected ECO leaves the routed
+# database as 8_eco, and its own database aside as 8_eco_rejected.
+proc slack_report_wns {name} {
+  set file [open $::report_dir/$name.slack.txt]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^wns_slow_ns (\S+)$} $text -> wns] || ![string is double -strict $wns]} {
+    error "eco: no wns_slow_ns line in $::report_dir/$name.slack.txt"
+  }
+  return $wns
+}
+set wns_before [slack_report_wns 8_eco_before]
+set wns_after [slack_report_wns 8_eco_after]
+if {$wns_after < $wns_before} {
+  file rename -force $out_dir/8_eco.odb $out_dir/8_eco_rejected.odb
+  file copy -force $out_dir/8_route.odb $out_dir/8_eco.odb
+  puts "eco: rejected, worst setup slack $wns_after ns after against $wns_before ns before; 8_eco.odb is the routed database"
+} else {
+  puts "eco: kept, worst setup slack $wns_after ns after against $wns_before ns before"
+}

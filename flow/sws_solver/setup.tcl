@@ -47,6 +47,11 @@ proc corner_libs {corner} {
 
 # Synthesis
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Repair after placement leaves out buf_1 too: it drives a fanout of 8 over 100 um in
+# 0.4 ns, and its strings made the reset tree 3.5 ns deep and the ECO's 40-buffer chain
+# (runs r11, r12). Repair also buffers any wire longer than 300 um (run r12).
+set repair_dont_use [concat $dont_use_cells sg13g2_buf_1]
+set repair_max_wire_um 300
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
