@@ -35,10 +35,11 @@ include flow/flow.mk
 include scripts/own.mk
 
 # Whole flow to GDS, the full sign-off and the project's own checks. The own checks run
-# even when sign-off finds misses, and make fails if either does.
+# even when sign-off finds misses, and make fails if either does. The sign-off run writes its
+# figures to runs/signoff.csv.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/full --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -95,8 +95,8 @@ state column says what has been run so far, and from which run.
      - cell count at synthesis and at placement against the budget; setup and hold at the SRAM
        pins in the routed sign-off run
      - SRAM pins pass in r08 (one-off OpenSTA query with the sign-off SPEF: setup at the inputs
-       +0.210 ns, reads +0.797 ns, hold +0.014 ns). Cell count open: 48,177 synthesized with 6
-       lanes (commit 226bfe3) against about 33,000 placed
+       +0.210 ns, reads +0.797 ns, hold +0.014 ns). Cell count open: 48,177 synthesized and
+       54,365 placed with 6 lanes (run r14) against about 33,000
    * - R8
      - A marker packet with a gap made the later source words parse as headers.
      - medium
@@ -257,7 +257,8 @@ state column says what has been run so far, and from which run.
        presents the choice of LANES by the cell count as its own rule within the 6 to 8 lanes
        that the requirements allow.
      - the cell counts by unit at synthesis and placement in the specification
-     - open until the placement of the new freeze
+     - passes: the specification gives 48,177 synthesized and 54,365 placed cells by unit
+       group (run r14)
    * - R26
      - Global placement put 2,602 of lane 6's 2,816 cells south of u_mtx2, which sat in the
        middle macro row with cell rows on both sides, and setup missed by 2.615 ns (r08).
@@ -267,8 +268,8 @@ state column says what has been run so far, and from which run.
      - ``make check-floorplan``, which fails when any lane cell lies outside its band (seen to
        fail on the arrangement without regions and on a planted fault), in CI at global
        placement, and ``make check-floorplan-grt`` at global route
-     - passes: all 6 lanes inside their bands at global placement in the release run r11 and
-       in CI (commit 99a7da7)
+     - passes: all 6 lanes inside their bands at global placement and in the final database of
+       the release run r14, and in CI (commit 4ec7e15)
    * - R27
      - The flow's extraction was about 12% kinder than sign-off's at the slow corner (r08: WNS
        -2.058 against -2.615 ns), so repair stopped short.
@@ -277,7 +278,8 @@ state column says what has been run so far, and from which run.
        derived per stage in the specification.
      - the flow's extraction of r08's routed database against sign-off's figures
      - passes: equal within 1 ps on r08's database (WNS -2.615 ns, ``segment_loop`` -0.059 ns,
-       hold -0.008 ns)
+       hold -0.008 ns), and equal to the picosecond in r14 (setup -1.844 ns, recovery
+       -0.124 ns in the flow and at sign-off)
    * - R28
      - The routed ECO stopped in the resizer (RSZ-0074, then a crash in the global router), so
        no violation could be repaired after routing.
@@ -286,6 +288,7 @@ state column says what has been run so far, and from which run.
        extracted parasitics and Steiner estimates on changed nets, reroutes only those nets and
        repairs antennas. It runs in the chain to GDS.
      - run record r10 (trial on r08's routed database) and the release run
-     - open: the stage runs in the chain with no router violation (r10, r11), but in r11 its
-       repair strung 17 buf_1 cells on one path and left setup at -4.706 ns against -2.171 ns
-       before it
+     - passes as a stage: it runs in the chain with no router violation (r10, r11, r13, r14),
+       removes rebuffer chains, and is kept only if setup does not get worse. On r11's database
+       it took setup from -2.171 to -1.307 ns (r13). In r14 it read -1.863 ns against
+       -1.844 ns before and was rejected, so setup stays open

@@ -2,15 +2,15 @@ Implementation report
 =====================
 
 ``sws_solver`` is implemented as one flat block on IHP SG13G2 with seven SRAM macros, by the Tcl
-flow in ``flow/`` (OpenROAD, with Yosys for synthesis) from RTL to GDS. The release run is r11,
-``make signoff NUM_CORES=10`` on a clean checkout of commit 99a7da7 with the RTL frozen at
-226bfe3. The reports and logs named with its figures are those of r11 in ``build/flow/reports``
-and ``build/flow/logs``. Figures that rest on the kit's SRAM abstracts or on a typical-only SRAM
+flow in ``flow/`` (OpenROAD, with Yosys for synthesis) from RTL to GDS. Release 1.0 comes from
+run r14, ``make signoff NUM_CORES=10`` on a clean checkout of commit 4ec7e15 with the RTL frozen
+at 226bfe3. The reports and logs named with its figures are those of r14 in
+``build/flow/reports`` and ``build/flow/logs``. Figures that rest on the kit's SRAM abstracts or on a typical-only SRAM
 view are marked as estimates.
 
 .. figure:: images/placement.png
 
-   Placement of run r11, cells coloured by unit: MAC lanes red, writeback orange, injection
+   Final placement of run r14, cells coloured by unit: MAC lanes red, writeback orange, injection
    green, weighting cyan, segment loop purple, history pink, on-time extractor olive, receiver
    blue, SRAM macros dark grey.
 
@@ -20,7 +20,7 @@ Floorplan
 The outline was fixed at RTL freeze from the synthesis of the frozen RTL (specification,
 Floorplan). The die is 1,832.88 by 1,145.34 um and the core 1,817.76 by
 1,130.22 um, with a core margin of 7.56 um. The aspect ratio is 1.600 and the utilization at the
-floorplan 54.0% (r11, ``die_size.txt``). Six of the seven macros stand in two rows along the
+floorplan 54.0% (r14, ``die_size.txt``). Six of the seven macros stand in two rows along the
 north and south edges, and u_vec stands alone on the west edge. Each SRAM has its pins on one
 long edge. The north row is therefore placed R0 (pins facing south) and the south row and u_vec
 MX (pins facing north), so that all macros face the core.
@@ -74,8 +74,9 @@ global placement the two lanes of the macro and its wrapper are held by a placem
 setup by up to 2.6 ns in r08 (see the closure history below). The regions are released before
 legalization, so that repair buffers can be placed in the bands, and the inset absorbs the
 legalizer's moves of up to about 17 um. ``make check-floorplan`` fails when a lane cell lies
-outside its band. In r11 all 2,816 cells of each lane lie in their band after global placement
-and after placement (``scripts/check_floorplan.py`` on ``4_gpl.def`` and ``5_place.def``).
+outside its band. In r14 all 2,816 cells of each lane lie in their band after global placement,
+and all 2,817 (with the repair cells) in the final database (``scripts/check_floorplan.py`` on
+``4_gpl.def`` and ``9_final.def``).
 
 Pins
 ----
@@ -155,10 +156,8 @@ strap every 100 um and feeds each net at its crossings with the block's straps o
 On the release outline these are 288 points for VDD and 264 for VSS (``[power]`` in
 ``signoff/sws_solver.toml``, written by ``scripts/power_sources.py --pitch 100 --first 25``).
 
-The static drop of r11 comes from its sign-off run, which had not finished at this commit, so it
-is not given here. The last measured drop is r08's, 0.12% on VDD and 0.10% on VSS at 36.7 mW
-against the 3% limit, with 8 lanes on a larger outline and 300 feed points for each net. Such
-figures are estimates, because the power is taken at the typical corner and the SRAMs draw
+The static drop of r14 is 0.07% on each rail (0.87 mV on VDD, 0.86 mV on VSS) against the 3%
+limit, from sign-off's ``ir`` check at 39.3 mW (typical corner). Both figures are estimates, because the power is taken at the typical corner and the SRAMs draw
 their typical Liberty power.
 
 Clock tree
@@ -181,10 +180,10 @@ corner is nearest to the registers' mean arrival less 0.5 ns.
 The tree builder balances the latency of branches of different depth (through a clock gate and
 the tree below it, or straight to registers) by adding delay buffers (``delaybuf_*``) to the
 shorter branches, several of them in series right after the root buffer. Their output nets are
-also the taps that come nearest to the early target, and 5 of the 7 SRAM clock pins of r11 hang
-on ``delaynet_*`` nets (``cts.log``).
+also the taps that come nearest to the early target, so several SRAM clock pins hang on
+``delaynet_*`` nets (``cts.log``).
 
-.. list-table:: Clock tree of run r11, from the tree stage (placement parasitics)
+.. list-table:: Clock tree of run r14, from the tree stage (placement parasitics)
    :header-rows: 1
 
    * - Figure
@@ -206,7 +205,7 @@ on ``delaynet_*`` nets (``cts.log``).
      - 1.899
      - ``cts.log``
    * - clock latency as ``report_clock_latency`` gives it, without a corner (ns)
-     - 0.780 (u_mtx0's clock pin) to 2.735 (a u_ontime register)
+     - 0.780 (u_mtx0's clock pin) to 2.728 (a u_ontime register)
      - ``6_cts.skew.txt``
 
 The latency range of the last row starts at an SRAM clock pin, so it is not the registers'

@@ -88,15 +88,41 @@ larger outline.
 The Liberty timing models give every arc against the clock edge at the ``clk`` pin, with the
 block's own tree inside the arc. The pin carries the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, which a clock tree tool uses as the insertion delay of a macro
-clock pin. Their values come from r11's timing models, which had not been written at this
-commit. Time the models with the clock propagated. With an ideal clock, OpenSTA takes the
+clock pin. Time the models with the clock propagated. With an ideal clock, OpenSTA takes the
 block's tree back out of the arcs, as it does for any macro with such arcs.
 
+.. list-table:: Clock and link arcs of the r14 timing models (rising edges)
+   :header-rows: 1
+
+   * - Arc
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``min_clock_tree_path`` at ``clk``, the early SRAM clock pins
+     - 1.506
+     - 0.952
+     - 0.647
+   * - ``max_clock_tree_path`` at ``clk``
+     - 2.379
+     - 1.513
+     - 1.034
+   * - setup at w_data[0]
+     - 2.061
+     - 1.229
+     - 0.769
+   * - hold at w_data[0]
+     - 1.680
+     - 1.070
+     - 0.738
+   * - ``clk`` to e_data[0]
+     - 2.702
+     - 1.702
+     - 1.147
+
 Because of the internal tree, the input arcs have large hold values and the outputs change late.
-The hold value at w_data[0] and the delay from ``clk`` to e_data[0] of r11 are not yet measured,
-since they also come from its timing models. Both fit the budgets as soon as the chip's
-registers on the links are clocked in phase with the block's registers, as above. A launching
-register clocked with the edge at the ``clk`` pin breaks hold.
+Both fit the budgets as soon as the chip's registers on the links are clocked in phase with the
+block's registers, as above. A launching register clocked with the edge at the ``clk`` pin
+breaks hold.
 
 Reset
 -----
@@ -124,10 +150,8 @@ outline. They stand in ``[power]`` of ``signoff/sws_solver.toml``, written by::
 
     python3 scripts/power_sources.py --def build/flow/9_final.def --pitch 100 --first 25
 
-The drop of r11 with these feed points comes from its sign-off run, which had not finished at
-this commit, so it is not given here. The last measured drop is r08's, 0.12% on VDD and 0.10% on
-VSS at 36.7 mW (typical corner), with 8 lanes on a larger outline and 300 feed points for each
-net. If your grid has another pitch or offset, run the script with your values and run
+With these feed points the static drop of run r14 is 0.07% on each rail (0.87 mV on VDD and
+0.86 mV on VSS at the typical corner, sign-off's ``ir`` check). If your grid has another pitch or offset, run the script with your values and run
 ``signoff run signoff/sws_solver.toml --only ir`` again.
 
 Views
@@ -171,8 +195,8 @@ scratch files of the steps.
      - the SDC of each mode as the timer read it on the final database, written back with
        ``write_sdc``
 
-On the final database of r08, the three SPEF files came out identical to those of that run's
-sign-off extraction, apart from the date line.
+On the final database of r14 (as before on r08's), the three SPEF files came out identical to
+those of that run's sign-off extraction, apart from the date line.
 
 Each timing model is written in an OpenROAD session that has only its own corner loaded,
 because a session with several corners gives the fast model the slow delays. The models are
@@ -195,20 +219,28 @@ e_data[0] are reported. Each SDC is read by OpenSTA on the netlist without a war
 clean ``check_setup``. The check fails on a missing, truncated or unreadable view, and
 ``make views-check-fault`` shows it failing on a LEF cut in half.
 
+The abstract has no antenna values on its pins, because OpenROAD writes none. The chip's router
+and its ``check_antennas`` therefore see no gate behind an input pin, and a long chip wire into
+the block can break the antenna rule in the merged GDS while the chip's own check passes. Place
+an sg13g2_antennanp beside each input pin of the block before global routing, and run the
+kit's antenna deck on the chip's GDS. Inside the block, every input port drives a port buffer
+next to its pin.
+
 Density
 -------
 
 The GDS carries the metal fill that the final stage adds with the platform's fill rules. The
-kit's density rules were run once on the GDS of run r08, with the kit's KLayout deck in its
-density-only mode, on 4 threads in 1,131 s::
+kit's density rules were run on the GDS of the release run r14, with the kit's KLayout deck in
+its density-only mode, on 4 threads in 818 s::
 
     $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=sws_solver.gds \
       --topcell=sws_solver --run_dir=DENSITY_FOLDER --density_only --density_thr=4
 
 The block fails them. Every metal from Metal1 to Metal5 and Activ stays under the minimum global
-density, and Metal2 and Metal3 also fail the minimum in windows of 800 by 800 um.
+density, and Metal2 and Metal3 also fail the minimum in windows of 800 by 800 um. The figures of
+r08's GDS (8 lanes, larger outline) were within 2.1 points of these.
 
-.. list-table:: Density of the r08 GDS
+.. list-table:: Density of the r14 GDS
    :header-rows: 1
 
    * - Layer
@@ -216,52 +248,51 @@ density, and Metal2 and Metal3 also fail the minimum in windows of 800 by 800 um
      - Rule
      - Result
    * - Activ
-     - 33.6%
+     - 34.97%
      - at least 35% (AFil.g)
      - fails
    * - GatPoly
-     - 20.8%
+     - 21.29%
      - at least 15%
      - passes
    * - Metal1
-     - 30.6%
+     - 31.26%
      - 35% to 60% (M1.j)
      - fails
    * - Metal2
-     - 18.8%
+     - 20.77%
      - 35% to 60% (M2.j), at least 25% in every window (M2Fil.h)
      - fails, and 8 windows fail
    * - Metal3
-     - 23.4%
+     - 24.50%
      - 35% to 60% (M3.j), at least 25% in every window (M3Fil.h)
-     - fails, and 4 windows fail
+     - fails, and 6 windows fail
    * - Metal4
-     - 31.4%
+     - 30.11%
      - 35% to 60% (M4.j)
      - fails
    * - Metal5
-     - 31.3%
+     - 33.80%
      - 35% to 60% (M5.j)
      - fails
    * - TopMetal1
-     - 40.5%
+     - 40.57%
      - 25% to 70%
      - passes
    * - TopMetal2
-     - 46.9%
-     - 25% to 70%
-     - passes, fill alone
+     - 0%
+     - 25% to 70% (TM2.c)
+     - fails, since the layer is left to the chip's grid and fill
 
 The kit applies the global figures to the whole chip, and the chip's fill can still lift them.
 The windows lie inside the block, however, where the chip cannot add fill through the abstract's
-obstructions, so metal density is open for the block itself. The density rules have not been
-run on the GDS of r11, which had not been written at this commit.
+obstructions, so metal density is open for the block itself.
 
 The platform's fill rules also fill TopMetal2 (20,735 shapes in r08), although the block routes
 nothing there and its abstract leaves the layer free for the chip's grid. Such fill would lie
 under the chip's TopMetal2 straps. The final stage therefore drops TopMetal2 from the fill rules,
-and ``make views-check`` fails on a GDS with any shape on TopMetal2. The check has not yet run
-on the GDS of r11, which had not been written at this commit.
+and ``make views-check`` fails on a GDS with any shape on TopMetal2. On the GDS of r14 it
+passed.
 
 Test
 ----

@@ -577,6 +577,17 @@ measured on r08's routed netlist at the 2,057 endpoints within 0.5 ns of failing
 * r08 lost 0.038 ns of hold between the clock tree stage and sign-off, so every stage repairs
   hold to 0.05 ns.
 
+Repair after global placement does not use sg13g2_buf_1, and buffers every wire longer than
+300 um. In run r11, buf_1 cells of 0.35 to 0.45 ns each made the reset tree nine levels and
+3.4 ns deep (recovery -0.302 ns at sign-off), drove the ``segment_loop`` register's fanout, and
+formed a chain of 40 rebuffer cells on one injection path in the routed ECO. With both rules,
+run r12 read -2.111 ns at global route against r11's -2.887, and -0.394 ns of recovery against
+-0.677. Setup repair at placement, after the clock tree, at global route and in the ECO is
+followed by the removal of rebuffer chains (a rebuffer cell that only drives the next one).
+The ECO is kept only if the worst setup slack at the slow corner, from the flow's extraction
+with the sign-off rules before and after it, did not get worse; otherwise the routed database
+goes on to the final stage unchanged.
+
 Clock tree
 ----------
 
