@@ -100,6 +100,7 @@ $(FLOW_OUT)/7_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(call flow_stage,grt)
 $(FLOW_OUT)/8_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call flow_stage,route)
+# A rejected ECO copies the routed database, date and all, so the output is touched
 $(FLOW_OUT)/8_eco.odb: $(FLOW_STAMPS)/eco.sha
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "flow: eco started"
@@ -108,6 +109,7 @@ $(FLOW_OUT)/8_eco.odb: $(FLOW_STAMPS)/eco.sha
 	  tail -n 30 $(FLOW_LOGS)/eco_extract.log; echo "flow: eco extraction failed, see $(FLOW_LOGS)/eco_extract.log"; exit 1; fi; \
 	if ! FLOW_STAGE=eco FLOW_LIB_DIR=flow/lib $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1; then \
 	  tail -n 30 $(FLOW_LOGS)/eco.log; echo "flow: eco failed, see $(FLOW_LOGS)/eco.log"; exit 1; fi; \
+	touch $@; \
 	echo "flow: eco done in $$(( $$(date +%s) - start )) s"
 	@cat $(FLOW_REPORTS)/8_eco_before.slack.txt $(FLOW_REPORTS)/8_eco_after.slack.txt
 $(FLOW_OUT)/9_final.odb $(FLOW_OUT)/9_final.def: $(FLOW_STAMPS)/final.sha

@@ -7,81 +7,83 @@ freewheeling legs through their sub-step segments, solves a 24-node network with
 inverse matrix on 6 MAC lanes in four passes, and sends the 24 node voltages east, the last word
 exactly 170 cycles after the marker. It is one flat block with seven SRAM macros.
 
-![Placed block of run r11, cells coloured by unit](doc/images/placement.png)
+![Routed block of release 1.0 (run r14)](doc/images/routed.png)
 
-The picture shows the placement of the release run r11: MAC lanes in red (two lanes in front of
-each matrix macro), writeback orange, injection green, weighting cyan, segment loop purple,
-history pink, on-time extractor olive, receiver blue, SRAM macros dark grey.
+The picture shows the routed GDS of release 1.0: matrix macros at the north-east and south-east
+corners, the history, vector, edge and parameter macros on the west side, TopMetal1 supply
+straps over the full height. The placement by unit is in the implementation report.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been marked. The RTL is frozen at
-commit 226bfe3 (6 lanes). The release run r11 (`make signoff` from a clean checkout of commit
-99a7da7) ran every stage to GDS, the routed ECO included, and its sign-off run was stopped at
-this landing before it ended: the checks that had finished are given below, and DRC, LVS, IR
-drop and the own checks of r11 had not. The routed ECO
-made setup worse (-2.171 ns before it, -4.706 ns after it), because its timing repair strung 17
-buf_1 rebuffer cells on one injection path, so the best routed database of r11 is
-`8_route.odb`, before the ECO.
+Release 1.0 is commit 4ec7e15, tagged `v1.0`, from run r14: `make signoff NUM_CORES=10` in a
+clean checkout with an empty build folder, then `make views-write` and `make views-check`. The
+design is **not signed off**. The verdict of r14's sign-off run is SIGNOFF_VERDICT. Setup misses
+by 1.844 ns, reset recovery by 0.124 ns, and 7 slew and 5 capacitance pins are over their
+limits. Every other sign-off check passed. The release is the routed database of r14, because
+the routed ECO made setup 19 ps worse and the flow kept the database before it. The RTL is frozen
+at commit 226bfe3 (6 lanes).
 
 ## Targets and results
 
-Function figures come from `signoff run` at commit 99a7da7, the other figures from run r11 at
-commit 99a7da7 (RTL 226bfe3): the sign-off run where it had finished, else the flow's own
-extraction, which equals sign-off's (run r10).
+All figures come from run r14 at commit 4ec7e15 (RTL 226bfe3): the sign-off run
+(`build/signoff/full`) and the own checks on the final database, unless the row says otherwise.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -4.706 ns after the ECO, 1,015 of 10,186 endpoints (sign-off); -2.171 ns before the ECO (flow extraction) | r11 |
-| Hold at the slow and fast corners, 50 ps | 0 or better | passes in both modes (sign-off) | r11 |
-| Reset recovery, slow corner | 0 or better | -0.302 ns, 60 endpoints (sign-off) | r11 |
-| `segment_loop` path group, slow corner | positive slack | -0.274 ns (flow extraction after the ECO, same path in the sign-off report) | r11 |
-| Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in all 9 runs (329 frames, spread 0), and in all 36 gate-level runs on the final netlist (1,316 frames) | r11 sign-off |
-| Throughput, sustained workload | one step every 200 cycles | 200 cycles | bench, 99a7da7 |
-| Standard cells as placed | about 33,000 | 52,277 placed, 48,177 synthesized | r11 |
-| Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,832.88 x 1,145.34 um (2.099 mm2, 1.600:1), 54.0% | r11 |
-| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement (`make check-floorplan`) | r11, CI |
-| Routing | no overflow, no violation | no global-route overflow (30.0%), 0 detailed-route violations after the route stage and after the ECO | r11 |
-| Antennas | none | 2 nets over the ratio of 200, worst 365.4 (sign-off) | r11 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 6 slew and 5 capacitance pins over; port buffers pass (sign-off) | r11 |
-| Placement, grid, macros, structure, crossings, equivalence, corners, parasitics, constraints, exceptions, clocks, gate-level runs, power | pass | pass (sign-off) | r11 |
-| Coverage | 90% of lines and branches | 100% (547 of 547) and 100% (258 of 258) | r11 sign-off |
-| Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | r11 sign-off |
-| IR drop, DRC, LVS, routing check, RTL check, goals, own checks | as the limits file | not measured: the sign-off run of r11 was stopped before these ended | |
+| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -1.844 ns, 1,051 of 10,186 endpoints, TNS -1,248 ns | sign-off |
+| Hold at the slow and fast corners, both modes | 0 or better | passes | sign-off |
+| Reset recovery, slow corner | 0 or better | -0.124 ns, 12 of 4,786 endpoints | sign-off |
+| `segment_loop` path group, slow corner | positive slack | LOOP_SLACK | `make loop-slack` |
+| Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in all 9 bench runs (329 frames) and in all 36 gate-level runs on the final netlist | sign-off bench and gatesim |
+| Throughput, sustained workload | one step every 200 cycles | 200 cycles | sign-off bench |
+| Standard cells as placed | about 33,000 | 54,365 placed, 48,177 synthesized | flow reports |
+| Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,832.88 x 1,145.34 um (2.099 mm2, 1.600:1), 54.0% | flow reports, sign-off |
+| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement | CI (`make check-floorplan`) |
+| Routing | no overflow, no violation | no global-route overflow (30.58%), 0 detailed-route violations | flow, sign-off |
+| Antennas | none | none | sign-off |
+| Slew and capacitance | Liberty and SDC limits | 7 slew pins over (worst u_vec.u_ram/A_ADDR[2], 0.654 ns against 0.595) and 5 capacitance pins over (worst u_par.u_ram/A_DOUT[12], 72.8 fF against 64) | sign-off |
+| Static IR drop | 3% on each rail | 0.07% on VDD and on VSS | sign-off |
+| Power, typical corner (estimate) | reported | POWER_FIGURE | sign-off |
+| DRC | clean, no waiver | DRC_FIGURE | sign-off |
+| LVS (SRAMs as the kit's black boxes) | clean | clean | sign-off |
+| Placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clocks, gate-level runs, routing check | pass | pass | sign-off |
+| Coverage | 90% of lines and branches | 100% (547 of 547) and 100% (258 of 258) | sign-off |
+| Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
+| Scan shift, four-state reset, block figures | pass | OWN_FIGURE | `make own-checks` |
+| Hand-off views | each read back by its consumer | 12 of 12 | `make views-check` |
+| Metal density, the kit's rules (not a limit of the block) | the kit's rules | fails: Activ 34.97%, Metal1 to Metal5 20.8% to 33.8%, 8 Metal2 and 6 Metal3 windows | kit deck, density only |
 
 ## Closed and open
 
 Closed:
 
 - LANES is 6 by the cell-count rule, with a derived 6-lane slot table (frame ends in cycle 170,
-  last memory access in cycle 199), reviewed again with only the requirements, the
-  specification and the interface (findings R22 to R25, each covered by a test or an RTL
-  assertion). The model, the vectors and the testbench follow; bench, coverage and mutants pass.
-- The RTL freeze at 226bfe3 and the outline derived from it.
-- The floorplan that holds each lane at its matrix macro (regions during global placement, each
-  matrix macro with rows on its pin side only), and the CI check that fails when a lane cell
-  leaves its band.
-- The flow's parasitics equal sign-off's at every stage (run r10), and the repair margins are
-  derived in the specification.
-- The routed ECO stage runs in the chain to GDS with no router violation (runs r10 and r11).
-- The hand-off scripts: `make views` and `make views-check`, the `segment_loop` group report, the
-  latency table, the implementation report and the integration notes.
+  last memory access in cycle 199), reviewed with only the requirements, the specification and
+  the interface (findings R22 to R25). Bench, coverage and mutants pass.
+- The floorplan that holds each lane at its matrix macro, and the CI check that fails when a
+  lane cell leaves its band.
+- The flow's parasitics equal sign-off's at every stage (runs r10 and r14), and the repair
+  margins are derived in the specification.
+- The routed ECO stage runs in the chain to GDS, removes rebuffer chains, and is kept only when
+  it does not make setup worse (runs r13 and r14).
+- The `segment_loop` group, antennas and hold.
+- The hand-off: `make views` and `make views-check` (12 views read back), the `segment_loop`
+  group report, the latency table, the implementation report and the integration notes.
 
-Open:
+Open, each with a row in `signoff/pending`:
 
-- The rest of r11's sign-off run (DRC, LVS, IR drop, routing, RTL, goals), its own checks,
-  the views from its database, the routed picture and release 1.0.
-- The routed ECO: it runs in the chain, but its setup repair lacks the buffer-chain removal that
-  the placement stage has, and it left setup 2.5 ns worse than before it (r11).
-- Setup: -2.171 ns after routing, before the ECO (r11). The worst paths lie in the weighting unit's blend
-  product, the history unit's product and the injection unit's read-add-write loop, none of
-  which can take a pipeline stage, because the schedule's last memory access is in cycle 199.
-  Run r12 shows that buffering long wires and keeping buf_1 out of repair mends the
-  `segment_loop` group and the reset tree at placement and takes 0.78 ns off the worst path at
-  global route, but it is not in the flow yet.
-- The cell count: 52,277 placed cells against about 33,000 (specification, Cell count).
-- Metal density: the kit's density rules fail on r08's GDS (Activ, Metal1 to Metal5 under 35%);
-  the chip cannot fill inside the block, so this stays open for the block.
+- Setup: -1.844 ns. 399 of the 400 worst endpoints lie in the injection unit's read-add-write
+  loop, and the worst path runs from the weighting unit's blend register into that loop. Three
+  flow attempts (r11, r14, and the ECO of r13 and r14) took it from -2.171 to -1.844 ns. The
+  paths need fewer logic levels in one cycle, and the schedule has no spare cycle for another
+  register stage.
+- Reset recovery: -0.124 ns. The reset tree is 14 buffers deep between the south-edge pin and
+  the weighting unit in the north-west corner.
+- Slew and capacitance at SRAM pins: the SRAM data outputs of u_par drive their loads without a
+  buffer at the pin, and one u_vec address input sees a slow edge.
+- The cell count: 54,365 placed cells against about 33,000 (specification, Cell count).
+- Metal density: the kit's rules fail on the block's GDS (integration notes, Density), and the
+  chip cannot fill inside the block.
 
 ## Using the repository
 
