@@ -15,11 +15,15 @@ straps over the full height. The placement by unit is in the implementation repo
 
 ## Status
 
-Release 1.0 is commit 4ec7e15, tagged `v1.0`, from run r14: `make signoff NUM_CORES=10` in a
-clean checkout with an empty build folder, then `make views-write` and `make views-check`. The
-design is **not signed off**. The verdict of r14's sign-off run is SIGNOFF_VERDICT. Setup misses
-by 1.844 ns, reset recovery by 0.124 ns, and 7 slew and 5 capacitance pins are over their
-limits. Every other sign-off check passed. The release is the routed database of r14, because
+Run r14 is the run of release 1.0: `make signoff NUM_CORES=10` in a clean checkout of commit
+4ec7e15 with an empty build folder, then `make views-write` and `make views-check`. The design
+is **not signed off**. Setup misses by 1.844 ns, reset recovery by 0.124 ns, and 7 slew and 5
+capacitance pins are over their limits. DRC, LVS, IR drop, antennas, hold and every other
+check of the sign-off command passed, and so did the own checks. The first sign-off run on the
+database ended SIGNOFF FAIL on two records that had not followed the design: an antenna row in
+`signoff/pending` under which nothing failed any longer, and `runs/signoff.csv`, which held
+r08's figures. Both are corrected at this commit, whose flow inputs equal those of 4ec7e15, and
+`make signoff` at this commit judges the same database again (run record r14). The release is the routed database of r14, because
 the routed ECO made setup 19 ps worse and the flow kept the database before it. The RTL is frozen
 at commit 226bfe3 (6 lanes).
 
@@ -33,7 +37,7 @@ All figures come from run r14 at commit 4ec7e15 (RTL 226bfe3): the sign-off run
 | Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -1.844 ns, 1,051 of 10,186 endpoints, TNS -1,248 ns | sign-off |
 | Hold at the slow and fast corners, both modes | 0 or better | passes | sign-off |
 | Reset recovery, slow corner | 0 or better | -0.124 ns, 12 of 4,786 endpoints | sign-off |
-| `segment_loop` path group, slow corner | positive slack | LOOP_SLACK | `make loop-slack` |
+| `segment_loop` path group, slow corner | positive slack | +0.470 ns, 0 of 98 endpoints failing | `make loop-slack` |
 | Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in all 9 bench runs (329 frames) and in all 36 gate-level runs on the final netlist | sign-off bench and gatesim |
 | Throughput, sustained workload | one step every 200 cycles | 200 cycles | sign-off bench |
 | Standard cells as placed | about 33,000 | 54,365 placed, 48,177 synthesized | flow reports |
@@ -43,13 +47,14 @@ All figures come from run r14 at commit 4ec7e15 (RTL 226bfe3): the sign-off run
 | Antennas | none | none | sign-off |
 | Slew and capacitance | Liberty and SDC limits | 7 slew pins over (worst u_vec.u_ram/A_ADDR[2], 0.654 ns against 0.595) and 5 capacitance pins over (worst u_par.u_ram/A_DOUT[12], 72.8 fF against 64) | sign-off |
 | Static IR drop | 3% on each rail | 0.07% on VDD and on VSS | sign-off |
-| Power, typical corner (estimate) | reported | POWER_FIGURE | sign-off |
-| DRC | clean, no waiver | DRC_FIGURE | sign-off |
+| Power, typical corner (estimate) | reported | 39.3 mW | sign-off |
+| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean | sign-off |
 | LVS (SRAMs as the kit's black boxes) | clean | clean | sign-off |
 | Placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clocks, gate-level runs, routing check | pass | pass | sign-off |
 | Coverage | 90% of lines and branches | 100% (547 of 547) and 100% (258 of 258) | sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
-| Scan shift, four-state reset, block figures | pass | OWN_FIGURE | `make own-checks` |
+| Scan shift, four-state reset, latency table | pass | pass: 8 chains of 598 or 599 flip-flops shift through, no control output unknown after reset, 1,645 frames of 170 cycles | `make own-checks` |
+| Clock insertion and register skew, slow corner | reported | 2.213 to 2.628 ns, skew 0.415 ns; SRAM clock pins 0.58 to 0.71 ns ahead of the register mean | `make block-figures` |
 | Hand-off views | each read back by its consumer | 12 of 12 | `make views-check` |
 | Metal density, the kit's rules (not a limit of the block) | the kit's rules | fails: Activ 34.97%, Metal1 to Metal5 20.8% to 33.8%, 8 Metal2 and 6 Metal3 windows | kit deck, density only |
 
