@@ -5,8 +5,8 @@ Implementation report
 flow in ``flow/`` (OpenROAD, with Yosys for synthesis) from RTL to GDS. Release 1.0 comes from
 run r14, ``make signoff NUM_CORES=10`` on a clean checkout of commit 4ec7e15 with the RTL frozen
 at 226bfe3. The reports and logs named with its figures are those of r14 in
-``build/flow/reports`` and ``build/flow/logs``. Figures that rest on the kit's SRAM abstracts or on a typical-only SRAM
-view are marked as estimates.
+``build/flow/reports`` and ``build/flow/logs``. Figures that rest on the kit's SRAM abstracts or
+on a typical-only SRAM view are marked as estimates.
 
 .. figure:: images/placement.png
 
@@ -157,8 +157,9 @@ On the release outline these are 288 points for VDD and 264 for VSS (``[power]``
 ``signoff/sws_solver.toml``, written by ``scripts/power_sources.py --pitch 100 --first 25``).
 
 The static drop of r14 is 0.07% on each rail (0.87 mV on VDD, 0.86 mV on VSS) against the 3%
-limit, from sign-off's ``ir`` check at 39.3 mW (typical corner). Both figures are estimates, because the power is taken at the typical corner and the SRAMs draw
-their typical Liberty power.
+limit, from sign-off's ``ir`` check at 39.3 mW (typical corner). Both figures are estimates,
+because the power is taken at the typical corner and the SRAMs draw their typical Liberty
+power.
 
 Clock tree
 ----------
@@ -209,9 +210,27 @@ also the taps that come nearest to the early target, so several SRAM clock pins 
      - ``6_cts.skew.txt``
 
 The latency range of the last row starts at an SRAM clock pin, so it is not the registers'
-insertion delay. The insertion delay and register skew at the slow corner and the measured lead
-of the SRAM clock pins come from ``make block-figures`` on the final database, which r11 had not
-reached at this commit, so they are not yet measured.
+insertion delay. ``make block-figures`` measures the tree on the final database with the
+sign-off parasitics (``build/own/figures.txt``).
+
+.. list-table:: Clock tree of run r14, final database, sign-off parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Slow (ns)
+     - Fast (ns)
+   * - register insertion delay, minimum to maximum
+     - 2.213 to 2.628
+     - 0.933 to 1.122
+   * - register insertion delay, mean
+     - 2.425
+     - 1.025
+   * - register skew
+     - 0.415
+     - 0.189
+   * - SRAM clock pins ahead of the register mean
+     - 0.579 (u_par) to 0.714 (u_mtx0)
+     - 0.243 to 0.310
 
 Scan
 ----
@@ -219,11 +238,11 @@ Scan
 Every flip-flop is replaced by its scan twin at the floorplan stage, with its scan enable on
 ``scan_en``. After global placement the flip-flops are ordered along a serpentine of horizontal
 strips and cut into 8 chains of equal length, from ``scan_in[i]`` to ``scan_out[i]``, each
-through a port buffer at both ends. In r11 the 4,786 flip-flops form chains of 598 or 599
+through a port buffer at both ends. In r14 the 4,786 flip-flops form chains of 598 or 599
 (``gpl.log``). ``make scan-flush`` shifts a pattern through each chain of the final netlist and
-compares the chain's length with the flow's log. It is one of the own checks, which had not run
-for r11 at this commit, so its result is not yet known. Shift timing is signed off in the
-``shift`` mode at 40 ns.
+compares the chain's length with the flow's log. On r14's final netlist every pattern came back
+after the chain's length in cycles (1,278 shift cycles at 40 ns, 142 s in Icarus). Shift timing
+is signed off in the ``shift`` mode at 40 ns.
 
 Closure history
 ---------------
@@ -231,10 +250,7 @@ Closure history
 The runs below are recorded in ``runs/``. The RTL was frozen at commit 6e1ef1e for 8 lanes and
 reopened once for 6 lanes, then frozen again at 226bfe3. Each row gives a class of violation,
 where it was first seen, the fix and where the fix was seen to work. For the classes still open
-in r08, the last column gives r11 at the latest stage that it had reached at this commit. For
-timing and electrical figures that stage is the routed database, extracted with sign-off's
-corner rules before the ECO (``8_eco_before.slack.txt`` and ``8_eco_before.electrical.txt``),
-marked "routed" in the table.
+in r08, the last column gives the sign-off run of r14 on its final database.
 
 .. list-table::
    :header-rows: 1
@@ -278,118 +294,149 @@ marked "routed" in the table.
      - one lane south of u_mtx2 (r05, r06, r08), -2.615 ns and 1,214 endpoints at sign-off
        (r08), and no placement setting that kept every lane in the band (r09)
      - 6 lanes, two for each matrix macro, held in the band in front of its pins
-     - every lane cell in its band after global placement and after placement (r11). The
-       ECO's repair starts from a worst endpoint in the injection unit (r11, ``eco.log``).
+     - every lane cell in its band after global placement and in the final database (r14).
+       The worst setup paths are now in the injection unit's loop, not in the lanes.
+   * - repair buffers of the weakest size
+     - sg13g2_buf_1 strings of 0.35 to 0.45 ns a stage in the reset tree and on the loop
+       register's fanout, and 40 chained rebuffer cells on one path after the ECO, -4.706 ns
+       (r11)
+     - no buf_1 in repair after global placement, wires over 300 um buffered, rebuffer chains
+       removed after every setup repair, and the ECO kept only if setup does not get worse
+     - -2.171 to -1.844 ns routed, before any ECO (r11 to r14); the ECO on r11's database
+       -1.307 ns (r13), the ECO of r14 rejected at -1.863 ns
+   * - setup in the injection loop and the weighting blend
+     - -1.844 ns and 1,051 endpoints (r14)
+     - none yet. The paths have too many logic levels for one cycle, and the schedule has no
+       spare cycle for a register stage
+     - open, -1.844 ns (r14)
    * - segment_loop group
-     - -0.059 ns at sign-off, through the select of the loop's first segment (r08)
-     - the select moved after the adders (commit 83d9a4b)
-     - -0.276 ns (r11, routed, before the ECO), so the group fails again
+     - -0.059 ns at sign-off, through the select of the loop's first segment (r08), and
+       -0.276 ns through buf_1 fanout buffers (r11)
+     - the select moved after the adders (commit 83d9a4b), no buf_1 in repair
+     - +0.470 ns, 0 of 98 endpoints failing (r14, ``make loop-slack``)
    * - reset recovery
-     - -0.677 ns at global route (r06), -0.069 ns and 2 endpoints on lane 6's side of u_mtx2
-       at sign-off (r08)
-     - none of its own, the lane placement above
-     - -0.287 ns (r11, routed, before the ECO)
+     - -0.677 ns at global route (r06), -0.069 ns at sign-off (r08), -0.302 ns and 60
+       endpoints (r11)
+     - no buf_1 in repair, wires over 300 um buffered
+     - -0.124 ns and 12 endpoints (r14). The tree is still 14 buffers deep to the north-west
+       corner
    * - hold at a scan input
      - -0.008 ns at scan_in[1], which had no port buffer (r08)
      - a buffer on every scan input when the chains are stitched (commit eccb2a0)
-     - no hold path fails in the func mode, worst +0.007 ns at the fast corner (r11, routed,
-       before the ECO). The shift mode is not yet timed.
+     - passes in both modes at both corners (r14)
    * - antennas
-     - 20 nets, with a ratio up to 282 against 200 (r08)
-     - repair after detailed routing (commit 9a3098f), which took a copy of r08's database from
-       20 nets to 0
-     - 1 net, with a ratio of 283 against 200 at two of u_mtx1's data input buffers, after the
-       route stage's two rounds (21 nets, then 4) and before the ECO's rounds (r11,
-       ``8_route.antenna.rpt``)
+     - 20 nets, with a ratio up to 282 against 200 (r08), 2 nets after the ECO (r11)
+     - repair after detailed routing (commit 9a3098f)
+     - none (r14; one round in the route stage took 2 nets to 0)
    * - slew and capacitance
      - 38 slew and 22 capacitance pins, worst at u_mtx2's data outputs with 179 fF against 64
        (r08)
      - the lane placement above
-     - 14 slew pins (worst 3.64 ns against 2.51 in the injection unit), 4 capacitance pins at
-       u_vec's and u_par's data outputs (up to 0.08 pF against 0.06) and 15 fanout pins (r11,
-       routed, before the ECO)
+     - 7 slew pins (worst u_vec's A_ADDR[2], 0.654 ns against 0.595) and 5 capacitance pins at
+       u_par's data outputs (up to 72.8 fF against 64) (r14)
    * - clock slew at the typical corner
      - 176 ps against 150 at 7 pins (r08)
-     - none yet
-     - not yet measured for r11
+     - the shorter tree of the 6-lane floorplan
+     - passes (r11, r14)
    * - the flow's extraction optimistic
      - the flow's WNS 0.56 ns better than sign-off's (r08)
      - the flow extracts as sign-off does, with the capacitance scaled by corner
-     - equal to sign-off's within 1 ps on r08's final database (r10), not yet compared for r11
+     - equal to sign-off's to the picosecond (r14: setup -1.844 ns, recovery -0.124 ns)
 
 Sign-off figures
 ----------------
 
-The sign-off figures of r11 come from ``signoff run signoff/sws_solver.toml`` on its final
-database (``build/signoff/full``) and from the project's own checks (``make own-checks``) on the
-same database. Neither had run at this commit, so no verdict is given here. Where the flow's
-reports of r11 already hold a figure, the last column gives it with its stage. "Routed" means
-r11's routed database extracted with sign-off's corner rules before the ECO, in the func mode.
-The latency comes from the RTL bench at the same commit.
+The figures below come from ``signoff run signoff/sws_solver.toml`` on r14's final database
+(``build/signoff/full``) and from the project's own checks (``make own-checks``) on the same
+database. The verdict and the sign-off run of the release commit are in
+``runs/r14_release_run.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Result at this commit
+     - Result
    * - setup, func, slow corner
      - 0 or better
-     - -2.171 ns, TNS -729.8 ns (r11, routed). The ECO's repair reaches -2.000 ns on Steiner
-       estimates of the changed nets, before they are routed again (``8_eco_repaired.slack.txt``).
+     - -1.844 ns, 1,051 of 10,186 endpoints, TNS -1,248 ns
    * - hold, both modes, slow and fast
      - 0 or better
-     - +0.007 ns at the fast corner (routed, func mode only)
-   * - recovery and removal
+     - passes, worst +0.026 ns
+   * - recovery, slow corner
      - 0 or better
-     - recovery -0.287 ns, removal +0.251 ns (routed)
-   * - ``segment_loop`` group, slow (``make loop-report``)
+     - -0.124 ns, 12 of 4,786 endpoints
+   * - ``segment_loop`` group, slow (``make loop-slack``)
      - positive
-     - -0.276 ns (routed, the flow's report)
+     - +0.470 ns
    * - latency, marker to last frame word (``scripts/latency_table``)
      - at most 192 cycles, the same in every run
-     - 170 cycles in all 329 timed frames of the RTL bench at commit 99a7da7 (verification,
-       Fixed latency), not yet run on the netlist of r11
+     - 170 cycles in all 1,645 frames: 329 of the RTL bench and 1,316 of the gate-level runs
+       on the final netlist (verification, Fixed latency)
    * - throughput, workload run
      - one step every 200 cycles
-     - not yet run
+     - 200 cycles
    * - standard cells as placed
-     - about 33,000, ceiling 66,000
-     - 52,277 after placement (``place_units.txt``)
-   * - utilization, standard cells and with macros
+     - about 33,000
+     - 54,365 after placement (``place_units.txt``), 57,039 in the final database
+   * - utilization at the floorplan, and of the final core
      - 54% at the floorplan
-     - 54.0% at the floorplan (``die_size.txt``)
+     - 54.0% at the floorplan, 43.2% standard cells and 64.3% with macros in the final core
    * - power, typical corner (estimate)
      -
-     - not yet run
+     - 39.3 mW
    * - static IR drop (estimate)
      - 3% on each rail
-     - not yet run
-   * - DRC, kit deck (SRAMs as black boxes)
+     - 0.07% on VDD and on VSS
+   * - DRC, kit deck (SRAMs as black boxes, density not included)
      - clean
-     - not yet run (the detailed router left no violation, ``route.log``)
+     - clean
    * - metal density, kit deck in density-only mode
      - the kit's rules
-     - not yet run
+     - fails (integration notes, Density)
    * - LVS (SRAMs as black boxes)
      - clean
-     - not yet run
+     - clean
    * - antennas
      - none
-     - 1 net after the route stage, before the ECO (``8_route.antenna.rpt``)
+     - none
    * - slew, capacitance, fanout, port buffers
      - Liberty and SDC limits
-     - 14, 4 and 15 pins (routed), port buffers not yet run
-   * - equivalence and gate-level runs
+     - 7 slew and 5 capacitance pins over, fanout and port buffers pass
+   * - equivalence, RTL check and gate-level runs
      - hold
-     - not yet run
+     - pass (the RTL check rests 347 of 15,795 compare points on 20,000 random cycles)
    * - coverage and mutants
      - 90% of lines and branches, 85% and 70% of the mutants caught
-     - not yet run
+     - 100% and 100%, 93.3% and 100%
+   * - scan shift and four-state reset (own checks)
+     - pass
+     - pass
+
+The segment loop's group
+------------------------
+
+The 33 registers of the segment loop's core form the path group ``segment_loop`` in the
+functional SDC, with no exception on it. ``make loop-report`` times the group at the slow corner
+on r14's final database with the sign-off SPEF (``runs/r14/loop_report.txt``)::
+
+    Worst slack  0.470 ns at u_seg.u_core.conduct$_DFF_PN0_/D
+    Endpoints    98 (0 failing): 32 D, 33 RESET_B, 33 SCD pins of 33 registers in u_seg.u_core
+    Startpoint: u_seg.increment[0]$_DFF_PN0_
+         2.417 ^ u_seg.increment[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         7.505 v u_seg.u_core.u_loop_step.cell_377/Y (sg13g2_nand2_2)
+         7.816 v fanout28768/X (sg13g2_buf_2)
+         8.575 v u_seg.u_core.conduct$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+         9.046   data required time
+
+The worst path runs through 33 cells: the loop step's adder, two fanout buffers on one of its
+outputs, and the next-state select.
 
 Not signed off
 --------------
 
+* Setup misses by 1.844 ns, recovery by 0.124 ns, and 7 slew and 5 capacitance pins are over
+  their limits. ``signoff/pending`` gives each with its cause and the attempts made.
 * The SRAMs are the kit's. Some cells of their layouts (corner, edge and tap cells) are empty
   placeholders, sign-off's DRC and LVS take each SRAM as a black box, and the antenna check sees
   only its LEF.
@@ -397,15 +444,7 @@ Not signed off
   power, so both are estimates.
 * The SRAMs' fast Liberty view is characterized at -55 C, and the cells' at -40 C. The fast
   corner pairs the two as they are.
-* Metal density was not part of the sign-off DRC run. The kit's density rules, run once on the
-  GDS of r08, failed on Activ and Metal1 to Metal5 (integration notes, Density). The GDS of r11
-  was written, but the density rules have not been run on it.
-* The cell count of r11 is 52,277 after placement against the requirement's estimate of about
-  33,000 (finding R7, specification, Cell count).
-* The routed ECO of r11 left setup at -4.706 ns against -2.171 ns before it, because its timing
-  repair strung 17 buf_1 rebuffer cells on one injection path (run r11). The database before
-  the ECO is the better one.
-* ``signoff/pending`` lists the open items with the figures of r11's sign-off run: setup,
-  recovery, slew, capacitance, antennas, the ``segment_loop`` group and the cell count. Hold,
-  the clock checks, the port buffers and the gate-level runs passed. The sign-off run of r11 was
-  stopped before DRC, LVS and IR drop ended, so those are not yet known.
+* Metal density is not part of the sign-off DRC run. The kit's density rules fail on the GDS of
+  r14 (Activ and Metal1 to Metal5 under their minimum, 8 Metal2 and 6 Metal3 windows).
+* The cell count is 54,365 after placement against the requirement's estimate of about 33,000
+  (finding R7, specification, Cell count).

@@ -8,7 +8,7 @@ solves the 24-node network with a precomputed inverse conductance matrix, and se
 voltages to the DAC streamer on its east side. The last word of that frame leaves exactly 170
 cycles after the marker is accepted, in every step.
 
-The block is one flat level, ``sws_solver``, on IHP SG13G2. It holds about 52,000 placed
+The block is one flat level, ``sws_solver``, on IHP SG13G2. It holds about 54,000 placed
 standard cells, against the stated size of about 33,000 (see Cell count), and seven
 single-port SRAM macros. The circuit sizes are fixed at compile time.
 
@@ -695,8 +695,10 @@ Cell count
 
 The plan sized the block at about 36,000 placed cells with 8 lanes, about 32,000 with 6, from
 the budgets below. The table gives the frozen 6-lane RTL as synthesized and as placed in the
-release run (r11, commit 99a7da7), so the block's planned size is the measured one: about 52,000
-placed cells, 58% over the stated size of about 33,000. Every unit group except the receiver
+release run (r14, commit 4ec7e15), so the block's planned size is the measured one: about 54,000
+placed cells, 65% over the stated size of about 33,000. Each unit has the same count as in r11.
+The 2,088 cells more than r11 are repair buffers at the top level, where r14 also buffers every
+wire longer than 300 um and uses no buf_1. Every unit group except the receiver
 side is over its budget. The lanes hold their registers as planned, but each lane's 18 x 18
 multiplier and 40-bit accumulator take about 2,800 cells against the 2,000 budgeted. The
 writeback, injection and history units are nearly twice their budget, because their adders and
@@ -732,11 +734,11 @@ saturation work on 32 to 40 bits per word and their register banks are muxed-D s
    * - clock, scan-enable and reset trees, timing repair, ties, port buffers
      - 3,200
      - 273
-     - 6,458
+     - 8,546
    * - total
      - about 32,000
      - 48,177
-     - 52,277
+     - 54,365
 
 RTL freeze
 ----------

@@ -91,12 +91,12 @@ Fixed latency
 -------------
 
 The table gives the latency of every frame in every bench run, from the cycle in which the
-marker is accepted to the cycle of the frame's last word. It comes from the bench run of
-commit 99a7da7 (``signoff run --only lock,design,bench,coverage,mutants``), read by
+marker is accepted to the cycle of the frame's last word. It comes from the bench runs of the
+release run r14's sign-off (commit 4ec7e15, RTL 226bfe3, ``build/signoff/full``), read by
 ``scripts/latency_table`` (``make latency-table``), which fails if any frame differs. Frames cut
 by a reset are not timed, so the reset run times 32 of its 41 steps.
 
-.. list-table:: Latency from marker to last frame word, commit 99a7da7
+.. list-table:: Latency from marker to last frame word, release run r14
    :header-rows: 1
 
    * - Run
@@ -152,8 +152,9 @@ by a reset are not timed, so the reset run times 32 of its 41 steps.
 
 All 329 timed frames take exactly 170 cycles. The gate-level runs print the same lines, so
 ``make latency-table`` times them too (``--gatesim``). On the final netlist of the release run
-r11, sign-off ran every bench run from four start states (36 runs, 1,316 timed frames), and every
-frame took exactly 170 cycles (``scripts/latency_table --gatesim`` on r11's sign-off folder).
+r14, sign-off ran every bench run from four start states (36 runs, 1,316 timed frames), and every
+frame took exactly 170 cycles. The own checks of r14 ran ``make latency-table`` on its sign-off
+folder: 1,645 frames, every one 170 cycles. The same counts came from r11's netlist.
 
 Checks in every run
 -------------------

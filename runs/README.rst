@@ -142,3 +142,23 @@ last full sign-off run, written by ``signoff run --record``.
      - not run
      - not recorded
      - not recorded
+   * - r13_eco_chain_removal
+     - 226bfe3
+     - routed ECO on r11's database (flow's extraction with sign-off's rules)
+     - -2.171 before, -1.307 after
+     - -729.8 before, -697.9 after
+     - +0.046
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r14_release_run
+     - 226bfe3
+     - sign-off of the final database, SIGNOFF OPEN (release 1.0); the ECO was rejected
+     - -1.844
+     - -1,248.5
+     - +0.026
+     - 0
+     - clean (sign-off)
+     - 57,039
+     - 888,147

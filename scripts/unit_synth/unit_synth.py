@@ -41,7 +41,7 @@ def run(command, log):
         sys.exit(f"unit_synth: {command[0]} failed, see {log}")
 
 
-def synthesize(module, work, rtl):
+def synthesize(module, work, rtl, abc_delay_ns, abc_script):
     netlist = work / f"{module}.v"
     constraints = work / "abc.constr"
     constraints.write_text("set_driving_cell sg13g2_buf_4\nset_load 6.0\n")
@@ -52,7 +52,7 @@ def synthesize(module, work, rtl):
         f"hierarchy -check -top {module}",
         f"synth -flatten -booth -top {module} -extra-map {ADDER_MAP}",
         f"dfflibmap -liberty {STDCELL_LIB} {dont_use}",
-        f"abc -script {ABC_SCRIPT} -liberty {STDCELL_LIB} {dont_use} -constr {constraints} -D {int(PERIOD_NS * 1000)}",
+        f"abc -script {abc_script} -liberty {STDCELL_LIB} {dont_use} -constr {constraints} -D {int(abc_delay_ns * 1000)}",
         "setundef -zero",
         "hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO",
         "opt_clean -purge",
@@ -89,7 +89,7 @@ exit
     return report.read_text()
 
 
-def summarize(module, stat, timing):
+def summarize(module, stat, timing, abc_delay_ns):
     cells = re.search(r"^\s*(\d+)\s+\S+\s+cells\s*$", stat, re.M)
     area = re.search(r"Chip area for (?:top )?module.*?:\s*([\d.]+)", stat)
     paths = []
@@ -105,7 +105,7 @@ def summarize(module, stat, timing):
     if not paths:
         sys.exit("unit_synth: no timed path in the STA report")
     lines = [f"module {module}",
-             f"clock {PERIOD_NS} ns, uncertainty {UNCERTAINTY_NS} ns, late derate {DERATE}, slow corner",
+             f"clock {PERIOD_NS} ns, ABC target {abc_delay_ns} ns, uncertainty {UNCERTAINTY_NS} ns, late derate {DERATE}, slow corner",
              f"cells {cells.group(1) if cells else 'unknown'}",
              f"area_um2 {area.group(1) if area else 'unknown'}"]
     setup = sorted(p for p in paths if p[4] == "setup")
@@ -126,15 +126,19 @@ def main():
     parser.add_argument("modules", nargs="+", metavar="MODULE")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "rtl" / "unit_synth")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    parser.add_argument("--abc-delay", type=float, default=PERIOD_NS, metavar="NS",
+                        help="delay target that ABC maps for (default: the clock period)")
+    parser.add_argument("--abc-script", type=Path, default=ABC_SCRIPT, metavar="FILE",
+                        help="ABC script (default: the flow's area script)")
     args = parser.parse_args()
     out = args.out.resolve()
     for module in args.modules:
         work = out / module
         work.mkdir(parents=True, exist_ok=True)
         print(f"unit_synth: {module}", flush=True)
-        netlist = synthesize(module, work, args.rtl.resolve())
+        netlist = synthesize(module, work, args.rtl.resolve(), args.abc_delay, args.abc_script)
         timing = time_netlist(module, netlist, work)
-        summary = summarize(module, (work / "stat.txt").read_text(), timing)
+        summary = summarize(module, (work / "stat.txt").read_text(), timing, args.abc_delay)
         (out / f"{module}.txt").write_text(summary)
         print(summary, end="", flush=True)
 

@@ -15,22 +15,24 @@ straps over the full height. The placement by unit is in the implementation repo
 
 ## Status
 
-Run r14 is the run of release 1.0: `make signoff NUM_CORES=10` in a clean checkout of commit
-4ec7e15 with an empty build folder, then `make views-write` and `make views-check`. The design
-is **not signed off**. Setup misses by 1.844 ns, reset recovery by 0.124 ns, and 7 slew and 5
-capacitance pins are over their limits. DRC, LVS, IR drop, antennas, hold and every other
-check of the sign-off command passed, and so did the own checks. The first sign-off run on the
-database ended SIGNOFF FAIL on two records that had not followed the design: an antenna row in
-`signoff/pending` under which nothing failed any longer, and `runs/signoff.csv`, which held
-r08's figures. Both are corrected at this commit, whose flow inputs equal those of 4ec7e15, and
-`make signoff` at this commit judges the same database again (run record r14). The release is the routed database of r14, because
-the routed ECO made setup 19 ps worse and the flow kept the database before it. The RTL is frozen
-at commit 226bfe3 (6 lanes).
+Release 1.0 is commit 35e6aa9, tagged `v1.0`. Its run is r14: `make signoff NUM_CORES=10` in a
+clean checkout of commit 4ec7e15 with an empty build folder built every stage to GDS, and
+`make signoff` at 35e6aa9, whose flow inputs are the same, judged that database again after
+the pending list and `runs/signoff.csv` had been brought up to date (run record r14). The
+views come from the same database (`make views-write`, `make views-check`).
+
+The design is **not signed off**. The sign-off verdict is SIGNOFF OPEN: 26 checks passed, and
+what fails stands in `signoff/pending`. Setup misses by 1.844 ns, reset recovery by 0.124 ns,
+and 7 slew and 5 capacitance pins are over their limits. DRC, LVS, IR drop, antennas, hold and
+every other check of the sign-off command passed, and so did the own checks. The release is the
+routed database of r14, because the routed ECO made setup 19 ps worse and the flow kept the
+database before it. The RTL is frozen at commit 226bfe3 (6 lanes).
 
 ## Targets and results
 
-All figures come from run r14 at commit 4ec7e15 (RTL 226bfe3): the sign-off run
-(`build/signoff/full`) and the own checks on the final database, unless the row says otherwise.
+All figures come from run r14 (flow at commit 4ec7e15, sign-off at 35e6aa9, RTL 226bfe3): the
+sign-off run (`build/signoff/full`) and the own checks on the final database, unless the row
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,8 +82,10 @@ Open, each with a row in `signoff/pending`:
 - Setup: -1.844 ns. 399 of the 400 worst endpoints lie in the injection unit's read-add-write
   loop, and the worst path runs from the weighting unit's blend register into that loop. Three
   flow attempts (r11, r14, and the ECO of r13 and r14) took it from -2.171 to -1.844 ns. The
-  paths need fewer logic levels in one cycle, and the schedule has no spare cycle for another
-  register stage.
+  loop's path takes 8.5 ns routed against 5.5 ns without wires, so about 3 ns go to wires and
+  to the fanout into 24 node registers. ABC's speed script maps the injection unit 0.74 ns
+  faster and with a third fewer cells than the flow's area script (probe in r14), which has not
+  been tried in the flow. The schedule has no spare cycle for another register stage.
 - Reset recovery: -0.124 ns. The reset tree is 14 buffers deep between the south-edge pin and
   the weighting unit in the north-west corner.
 - Slew and capacitance at SRAM pins: the SRAM data outputs of u_par drive their loads without a
