@@ -44,7 +44,7 @@ says otherwise.
 | Throughput, sustained workload | one step every 200 cycles | 200 cycles | sign-off bench |
 | Standard cells as placed | about 33,000 | 54,365 placed, 48,177 synthesized | flow reports |
 | Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,832.88 x 1,145.34 um (2.099 mm2, 1.600:1), 54.0% | flow reports, sign-off |
-| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement | CI (`make check-floorplan`) |
+| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database | CI and r14 (`scripts/check_floorplan.py`) |
 | Routing | no overflow, no violation | no global-route overflow (30.58%), 0 detailed-route violations | flow, sign-off |
 | Antennas | none | none | sign-off |
 | Slew and capacitance | Liberty and SDC limits | 7 slew pins over (worst u_vec.u_ram/A_ADDR[2], 0.654 ns against 0.595) and 5 capacitance pins over (worst u_par.u_ram/A_DOUT[12], 72.8 fF against 64) | sign-off |
@@ -77,7 +77,7 @@ Closed:
 - The hand-off: `make views` and `make views-check` (12 views read back), the `segment_loop`
   group report, the latency table, the implementation report and the integration notes.
 
-Open, each with a row in `signoff/pending`:
+Open (each but the density has a row in `signoff/pending`):
 
 - Setup: -1.844 ns. 399 of the 400 worst endpoints lie in the injection unit's read-add-write
   loop, and the worst path runs from the weighting unit's blend register into that loop. Three
@@ -88,7 +88,7 @@ Open, each with a row in `signoff/pending`:
   been tried in the flow. The schedule has no spare cycle for another register stage.
 - Reset recovery: -0.124 ns. The reset tree is 14 buffers deep between the south-edge pin and
   the weighting unit in the north-west corner.
-- Slew and capacitance at SRAM pins: the SRAM data outputs of u_par drive their loads without a
+- Slew and capacitance, mostly at SRAM pins: u_par's data outputs drive their loads without a
   buffer at the pin, and one u_vec address input sees a slow edge.
 - The cell count: 54,365 placed cells against about 33,000 (specification, Cell count).
 - Metal density: the kit's rules fail on the block's GDS (integration notes, Density), and the
