@@ -162,3 +162,13 @@ last full sign-off run, written by ``signoff run --record``.
      - clean (sign-off)
      - 57,039
      - 888,147
+   * - r15_inject_speed_script
+     - 226bfe3
+     - placement (trial, synthesis change only)
+     - -1.109
+     - -633.5
+     - +0.058
+     - not run
+     - not run
+     - 51,826
+     - 791,912
