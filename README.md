@@ -84,8 +84,9 @@ Open (each but the density has a row in `signoff/pending`):
   flow attempts (r11, r14, and the ECO of r13 and r14) took it from -2.171 to -1.844 ns. The
   loop's path takes 8.5 ns routed against 5.5 ns without wires, so about 3 ns go to wires and
   to the fanout into 24 node registers. ABC's speed script maps the injection unit 0.74 ns
-  faster and with a third fewer cells than the flow's area script (probe in r14), which has not
-  been tried in the flow. The schedule has no spare cycle for another register stage.
+  faster and with a third fewer cells than the flow's area script (probe in r14). Trial r15
+  mapped it so up to placement: 2,539 fewer placed cells and -1.109 against -1.124 ns, not yet
+  judged at global route. The schedule has no spare cycle for another register stage.
 - Reset recovery: -0.124 ns. The reset tree is 14 buffers deep between the south-edge pin and
   the weighting unit in the north-west corner.
 - Slew and capacitance, mostly at SRAM pins: u_par's data outputs drive their loads without a
