@@ -123,6 +123,88 @@ proc core_site {} {
   error "no CoreSite in the libraries"
 }
 
+# Split located items {x y object} into groups of at most $size, halving along the wider
+# side at a multiple of $size, so that every group but the last is full
+proc geometric_groups {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items { lindex $item 0 }]]
+  set ys [lsort -real [lmap item $items { lindex $item 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  set cut [expr {($groups / 2) * $size}]
+  return [concat [geometric_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [geometric_groups [lrange $sorted $cut end] $size]]
+}
+
+# Build the reset net's buffer tree like a clock tree: group the sinks by location into
+# groups of at most $fanout, drive each group from a buffer at its centre, and group those
+# buffers again, level by level, until the port buffer drives at most $fanout. The
+# resizer's own fanout repair made a 14-buffer chain, 3.4 ns deep at the slow corner, to
+# the far corner (run r14). $masters names the buffer of each level from the sinks up;
+# its last entry serves every higher level.
+proc build_reset_tree {port fanout masters} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set port_loads [$net getITerms]
+  if {[llength $port_loads] == 1} {
+    set net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+  }
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend items [list $x $y $iterm]
+  }
+  set sinks [llength $items]
+  set level 0
+  set counts {}
+  while {[llength $items] > $fanout} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    if {$master eq "NULL"} {
+      error "reset tree: no master [lindex $masters $level]"
+    }
+    incr level
+    set next {}
+    set index 0
+    foreach group [geometric_groups $items $fanout] {
+      set name "reset_tree_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set driven [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm X] connect $driven
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item x y iterm
+        $iterm disconnect
+        $iterm connect $driven
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}] [$buffer findITerm A]]
+      incr index
+    }
+    lappend counts $index
+    set items $next
+  }
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  puts "reset tree: $sinks sinks of [$net getName], buffers by level from the sinks up: [join $counts {, }]"
+}
+
 # Give every SRAM input pin a buffer of its own next to the pin, so that hold repair at
 # the SRAM pins delays only that pin and not the logic that shares its driver
 proc isolate_macro_inputs {buffer} {

@@ -9,7 +9,7 @@ clone_clock_gates sg13g2_slgcp_1 $gate_max_sinks
 detailed_placement
 estimate_parasitics -placement
 with_scan_enable_free {
-  repair_design -max_wire_length $repair_max_wire_um
+  repair_design -max_wire_length $repair_max_wire_um -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 detailed_placement
 

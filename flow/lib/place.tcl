@@ -6,11 +6,12 @@ set_dont_use $repair_dont_use
 source $::env(FLOW_BLOCK_DIR)/clock.tcl
 model_sram_clock_advance
 isolate_macro_inputs sg13g2_buf_2
+build_reset_tree $reset_port $reset_tree_fanout $reset_tree_buffers
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and tie cells
 with_scan_enable_free {
-  repair_design -max_wire_length $repair_max_wire_um
+  repair_design -max_wire_length $repair_max_wire_um -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
@@ -30,7 +31,7 @@ repair_hold
 # Repair what timing repair left over the slew and capacitance limits
 estimate_parasitics -placement
 with_scan_enable_free {
-  repair_design -max_wire_length $repair_max_wire_um
+  repair_design -max_wire_length $repair_max_wire_um -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 }
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,19 @@ hierarchy -check -top $design_top
 # Map to generic gates, unit by unit, with Booth multipliers, adder trees and
 # parallel-prefix carry chains
 synth -top $design_top -run :fine -booth -arith_tree
-synth -top $design_top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design_top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Synth's generic ABC pass re-maps the parallel-prefix carry chains into ripple chains
+# before the cell mapping sees them. Without it the area script below mapped the
+# injection unit 1.9 ns faster without wires (3.611 against 5.523 ns) and the weighting
+# unit 1.2 ns faster, for 18% and 41% more cells. The MAC lanes, six copies that missed
+# by 0.3 ns in r14, keep the pass: there it would cost 786 cells a lane for 0.6 ns. So
+# does the writeback unit, which had no failing path in r14 and took 1,330 cells more
+# without it.
+foreach module $generic_abc_modules {
+  abc $module
+}
+opt -fast
 opt -purge
 
 # Name each register after the signal it holds

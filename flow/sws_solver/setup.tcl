@@ -46,12 +46,23 @@ proc corner_libs {corner} {
 }
 
 # Synthesis
+# Modules that keep Yosys's generic ABC pass ahead of cell mapping (a selection pattern
+# each): the units with no failing path in r14, where the pass saves cells
+set generic_abc_modules {sws_mac_lane* sws_writeback*}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Repair after placement leaves out buf_1 too: it drives a fanout of 8 over 100 um in
 # 0.4 ns, and its strings made the reset tree 3.5 ns deep and the ECO's 40-buffer chain
 # (runs r11, r12). Repair also buffers any wire longer than 300 um (run r12).
 set repair_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set repair_max_wire_um 300
+# Repair slew and capacitance with 20% to spare: routed wires came out longer than
+# placement's estimate, and r14's sign-off found pins up to 10% over the slew limit and
+# 14% over the capacitance limit that repair had passed.
+set repair_slew_margin 20
+set repair_cap_margin 20
+# The reset net's tree: fanout and buffer of each level from the sinks up
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 

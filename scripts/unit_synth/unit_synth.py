@@ -41,7 +41,7 @@ def run(command, log):
         sys.exit(f"unit_synth: {command[0]} failed, see {log}")
 
 
-def synthesize(module, work, rtl, abc_delay_ns, abc_script):
+def synthesize(module, work, rtl, abc_delay_ns, abc_script, generic_abc=True):
     netlist = work / f"{module}.v"
     constraints = work / "abc.constr"
     constraints.write_text("set_driving_cell sg13g2_buf_4\nset_load 6.0\n")
@@ -50,7 +50,7 @@ def synthesize(module, work, rtl, abc_delay_ns, abc_script):
     script = "\n".join(liberty_reads + [
         "read_slang --ignore-assertions --top {} {}".format(module, " ".join(str(f) for f in rtl_files(rtl))),
         f"hierarchy -check -top {module}",
-        f"synth -flatten -booth -top {module} -extra-map {ADDER_MAP}",
+        f"synth -flatten -booth -top {module} -extra-map {ADDER_MAP}" + ("" if generic_abc else " -noabc"),
         f"dfflibmap -liberty {STDCELL_LIB} {dont_use}",
         f"abc -script {abc_script} -liberty {STDCELL_LIB} {dont_use} -constr {constraints} -D {int(abc_delay_ns * 1000)}",
         "setundef -zero",
@@ -130,13 +130,16 @@ def main():
                         help="delay target that ABC maps for (default: the clock period)")
     parser.add_argument("--abc-script", type=Path, default=ABC_SCRIPT, metavar="FILE",
                         help="ABC script (default: the flow's area script)")
+    parser.add_argument("--no-generic-abc", action="store_true",
+                        help="leave out the generic ABC pass of Yosys's synth, which re-maps the adders")
     args = parser.parse_args()
     out = args.out.resolve()
     for module in args.modules:
         work = out / module
         work.mkdir(parents=True, exist_ok=True)
         print(f"unit_synth: {module}", flush=True)
-        netlist = synthesize(module, work, args.rtl.resolve(), args.abc_delay, args.abc_script)
+        netlist = synthesize(module, work, args.rtl.resolve(), args.abc_delay, args.abc_script,
+                             not args.no_generic_abc)
         timing = time_netlist(module, netlist, work)
         summary = summarize(module, (work / "stat.txt").read_text(), timing, args.abc_delay)
         (out / f"{module}.txt").write_text(summary)
