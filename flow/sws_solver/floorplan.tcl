@@ -144,3 +144,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "floorplan: operand hub %.2f %.2f %.2f %.2f (%d cells)" {*}[lmap value $hub {ord::dbu_to_microns $value}] $count]
+
+# Hold the receiver next to the west link pins. Its header decode runs from w_data, which
+# arrives 3.4 ns into the cycle, to w_ready and the pending flags; in r16 the unit spread
+# over 1 mm and the last gates of that path sat 300 um from the pins (-1.569 ns at global route).
+set receiver_low [expr {[ord::dbu_to_microns [[[macro_inst u_ts] getBBox] yMax]] + $pin_keepout}]
+set receiver_high [expr {[ord::dbu_to_microns [[[macro_inst u_vec] getBBox] yMin]] - $pin_keepout}]
+set receiver_mid [expr {($receiver_low + $receiver_high) / 2.0}]
+set receiver_box [list $core_llx [expr {$receiver_mid - $receiver_region_size / 2.0}] \
+  [expr {$core_llx + $receiver_region_size}] [expr {$receiver_mid + $receiver_region_size / 2.0}]]
+set region [odb::dbRegion_create $block receiver]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $receiver_box {ord::microns_to_dbu $value}]
+set group [odb::dbGroup_create $region receiver]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_rx.* [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts [format "floorplan: receiver held in %.2f %.2f %.2f %.2f (%d cells)" {*}$receiver_box $count]

@@ -68,8 +68,9 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set target_utilization 0.54
-# Outline frozen with the RTL (commit 226bfe3): 54% at 1.6:1 for the frozen netlist
-set frozen_die {1832.88 1145.34}
+# Outline fixed at 54% and 1.6:1 for the netlist of the frozen RTL (226bfe3) as mapped from
+# commit 04308d5 on, without the generic ABC pass
+set frozen_die {1861.68 1164.24}
 set die_aspect 1.6
 set core_margin 7.56
 set macro_halo 20.0
@@ -89,6 +90,8 @@ set vector_gap 200.0
 set lane_macros {u_mtx0 u_mtx0 u_mtx1 u_mtx1 u_mtx2 u_mtx2}
 set lane_band_depth 280.0
 set pin_keepout 30.0
+# Side of the square region that holds the receiver at the west link pins (um)
+set receiver_region_size 240.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
