@@ -16,13 +16,19 @@ detailed_route -output_drc $report_dir/8_route.drc.rpt -output_maze $report_dir/
   -droute_end_iter 64 -verbose 1
 
 # Repair the antenna faults that the detailed routes show, with room for the diodes, and
-# route again. Repair at global route alone left 20 nets over the ratio in run r08.
-remove_fillers
+# route again. Repair at global route alone left 20 nets over the ratio in run r08. A round
+# with nothing to repair still reroutes for about ten minutes, so it is skipped.
 foreach round {1 2} {
+  set violations [check_antennas]
+  if {!$violations} break
+  puts "route: antenna round $round, $violations nets over the ratio"
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $report_dir/8_route.drc.rpt -droute_end_iter 64 -verbose 1
 }
+remove_fillers
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
