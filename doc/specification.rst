@@ -588,6 +588,32 @@ The ECO is kept only if the worst setup slack at the slow corner, from the flow'
 with the sign-off rules before and after it, did not get worse; otherwise the routed database
 goes on to the final stage unchanged.
 
+Synthesis maps the units without Yosys's generic ABC pass (``synth -noabc``), so that the
+Kogge-Stone carry chains reach the cell mapper as built. That pass re-maps each unit's logic
+before cell mapping and turned the carry chains into ripple chains: the routed injection loop of
+r14 ran through 25 NAND stages of carry. Timed without wires at the slow corner
+(``scripts/unit_synth/unit_synth.py --no-generic-abc``), the injection unit maps in 3.611 ns
+against 5.523, the weighting unit in 4.564 against 5.751, the history unit in 4.907 against
+5.190 and the segment loop in 4.377 against 5.298, for 5% to 41% more cells. The MAC lanes and
+the writeback unit keep the pass (``generic_abc_modules``): the lanes are six copies that would
+take 786 cells more each in the unit probe for a path that missed by 0.3 ns in r14, and the
+writeback unit had no failing path and took 1,330 cells more without the pass in the flow's
+synthesis.
+
+The reset net gets its buffer tree at placement from the flow, built like a clock tree
+(``build_reset_tree``): the 4,788 reset pins are split by location into groups of at most 8, each
+driven by a buffer at its centre, and the buffers are grouped again the same way until the port
+buffer drives at most 8 (599, 75, 10 and 2 buffers from sg13g2_buf_2 at the pins up to
+sg13g2_buf_16). The resizer's fanout repair had built a chain of 14 buffers, 3.4 ns deep, to
+the weighting unit in the north-west corner (recovery -0.124 ns at sign-off in r14).
+
+Repair of slew and capacitance leaves 20% of each limit spare (``repair_design -slew_margin 20
+-cap_margin 20`` at placement and at the clock tree stage). r14's sign-off found routed nets up
+to 10% over the slew limit (u_vec A_ADDR[2], 0.654 ns against 0.595, driven by a wire buffer
+across 150 um) and up to 14% over the capacitance limit (u_par A_DOUT[12], 72.8 fF against 64,
+an SRAM output driving 234 um of wire to its capture register) that placement's estimate had
+passed.
+
 Clock tree
 ----------
 
@@ -609,14 +635,16 @@ The die is a rectangle 1.6 times as wide as it is high, sized for 54% utilizatio
 cells and macros over the core. The seven macros cover 0.433 mm2. With the planned 0.60 mm2 of
 standard cells, the core would be (0.433 + 0.60) / 0.54 = 1.91 mm2, about 1,750 by 1,090 um.
 
-The outline is fixed at RTL freeze (commit 226bfe3) from the synthesis of the frozen RTL,
-which gives 0.677 mm2 of standard cells (676,653 um2, counted after every flip-flop has been
-replaced by its scan twin, against 654,706 um2 as synthesized). The core is
-(0.433 + 0.677) / 0.54 = 2.055 mm2. Its width is snapped to the 0.48 um site and its height to
-the 3.78 um row, which gives the outline below. The 8-lane outline of the first freeze was
-1,879.44 x 1,175.58 um (2.209 mm2), so the new one is 5% smaller.
+The outline was first fixed at RTL freeze (commit 226bfe3) from the synthesis of the frozen RTL,
+at 1,832.88 x 1,145.34 um. From commit 04308d5 on, synthesis maps the units on failing paths
+without Yosys's generic ABC pass (see Timing budget), which gives the same RTL 5.9% more cell
+area, so the outline is derived again from that netlist: 0.712 mm2 of standard cells (712,330
+um2, counted after every flip-flop has been replaced by its scan twin, against 693,306 um2 as
+synthesized). The core is (0.433 + 0.712) / 0.54 = 2.122 mm2. Its width is snapped to the
+0.48 um site and its height to the 3.78 um row, which gives the outline below. The 8-lane
+outline of the first freeze was 1,879.44 x 1,175.58 um (2.209 mm2).
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline
    :header-rows: 1
 
    * - Item
@@ -624,22 +652,22 @@ the 3.78 um row, which gives the outline below. The 8-lane outline of the first 
      - Height (um)
      - Area (mm2)
    * - core
-     - 1,817.76
-     - 1,130.22
-     - 2.054
+     - 1,846.56
+     - 1,149.12
+     - 2.122
    * - die, with a 7.56 um margin
-     - 1,832.88
-     - 1,145.34
-     - 2.099
+     - 1,861.68
+     - 1,164.24
+     - 2.167
 
-The aspect ratio of the die is 1.600 and the utilization at the floorplan 54.0%.
+The aspect ratio of the die is 1.599 and the utilization at the floorplan 54.0%.
 
 The SRAM pins all lie on the macro's long bottom edge. Each lane must sit in front of the pins
 of its own matrix macro, and each matrix macro must have cell rows on its pin side only, so
-that no lane can spill behind it. The three 256x48 macros do not fit in one row: 3 x 596.48 um
-and two 20 um channels make 1,829.4 um against a core of 1,817.76 um. u_mtx0 and u_mtx1 are
-therefore placed R0 at the east end of the north row (pins facing south) and u_mtx2 MX at the
-east end of the south row (pins facing north).
+that no lane can spill behind it. The three 256x48 macros take 1,829.4 um in one row with two
+20 um channels, which did not fit the first 6-lane core (1,817.76 um) and would leave the
+present one 17 um. u_mtx0 and u_mtx1 are placed R0 at the east end of the north row (pins
+facing south) and u_mtx2 MX at the east end of the south row (pins facing north).
 
 ::
 
@@ -666,6 +694,12 @@ operand still passes through two registers from the injection unit to every band
 register (operand_north) and the matrix address register are held in a region at the centre of
 the lanes during global placement. Channels between macros are kept free of cells by
 blockages, and macros on the die edge are placed flush with the core.
+
+The receiver is held during global placement in a square region 240 um wide at the west edge,
+centred on the range of the w_* pins. Its header decode runs from w_data, which arrives 3.4 ns
+into the cycle, to w_ready and the pending flags. Without the region the unit spread over 1 mm
+along the middle of the die, and the last gates of that path sat 300 um from the pins (run r16,
+-1.569 ns at global route). With it, run r17 read -0.418 ns at placement against -1.245.
 
 Pins: w_* on the west edge between u_ts and u_vec, e_* on the east edge between the bands, and
 clk, rst_n, scan_* and sts_* on the south edge between u_par and u_mtx2. Signals are routed on
