@@ -44,6 +44,41 @@ foreach net [[ord::get_db_block] getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# Buffer the pins that the extraction finds over a limit: a net over the capacitance limit
+# at its driver, a pin over the slew limit next to that pin. The resizer below estimates
+# from Steiner trees and passes nets that the router took round a macro (r16: a u_vec data
+# output at 0.137 pF against 0.064, its register 152 um away behind the macro).
+proc buffer_electrical_violations {buffer} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set kind {}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^max slew} $line]} { set kind slew }
+    if {[regexp {^max capacitance} $line]} { set kind capacitance }
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $kind ne ""} {
+      dict set pins $pin $kind
+    }
+  }
+  set count 0
+  dict for {name kind} $pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    lassign [[[ord::get_db_block] findITerm $name] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set label "eco_${kind}_$count"
+    if {$kind eq "capacitance"} {
+      insert_buffer -buffer_cell $buffer -net $net -location $location -buffer_name $label -net_name ${label}_net
+    } else {
+      insert_buffer -buffer_cell $buffer -net $net -load_pins $pin -location $location -buffer_name $label -net_name ${label}_net
+    }
+    puts "eco: $label at $location for $kind at $name"
+    incr count
+  }
+  puts "eco: buffered $count pins over a slew or capacitance limit"
+}
+
 # Estimate the nets that the resizer changes from Steiner trees, and keep the extracted
 # parasitics of all others. On a routed database repair_timing takes the global router's
 # trees instead, which exist here only as guides: the resizer then stopped with RSZ-0074
@@ -52,6 +87,7 @@ foreach net [[ord::get_db_block] getNets] {
 est::set_parasitics_src placement
 rename design_is_routed routed_design_check
 proc design_is_routed {args} { return 0 }
+buffer_electrical_violations sg13g2_buf_4
 with_scan_enable_free {
   repair_design
 }
