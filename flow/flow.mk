@@ -30,7 +30,7 @@ CTS_INPUTS := $(FLOW_OUT)/5_place.odb flow/lib/cts.tcl $(FLOW_LIB) $(FLOW_BLOCK_
 GRT_INPUTS := $(FLOW_OUT)/6_cts.odb flow/lib/grt.tcl $(FLOW_LIB)
 ROUTE_INPUTS := $(FLOW_OUT)/7_grt.odb flow/lib/route.tcl $(FLOW_LIB)
 ECO_INPUTS := $(FLOW_OUT)/8_route.odb flow/lib/extract.tcl $(FLOW_BLOCK_DIR)/eco.tcl $(FLOW_LIB)
-FINAL_INPUTS := $(FLOW_OUT)/8_eco.odb flow/lib/final.tcl $(FLOW_LIB)
+FINAL_INPUTS := $(FLOW_OUT)/8_eco.odb flow/lib/final.tcl $(FLOW_BLOCK_DIR)/fill.tcl $(FLOW_LIB)
 GDS_INPUTS := $(FLOW_OUT)/9_final.def flow/lib/gds.py $(FLOW_BLOCK_DIR)/setup.tcl
 
 # Run one OpenROAD stage with its log
