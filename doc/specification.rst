@@ -584,9 +584,16 @@ formed a chain of 40 rebuffer cells on one injection path in the routed ECO. Wit
 run r12 read -2.111 ns at global route against r11's -2.887, and -0.394 ns of recovery against
 -0.677. Setup repair at placement, after the clock tree, at global route and in the ECO is
 followed by the removal of rebuffer chains (a rebuffer cell that only drives the next one).
-The ECO is kept only if the worst setup slack at the slow corner, from the flow's extraction
-with the sign-off rules before and after it, did not get worse; otherwise the routed database
-goes on to the final stage unchanged.
+The ECO first buffers every pin that the extraction finds over the slew or capacitance
+limit, at the driver for capacitance and at the pin for slew, because the resizer estimates the
+nets it changes from Steiner trees and passes a net that the router took round a macro. The
+ECO is kept if, by the flow's extraction with the sign-off rules before and after it, the total
+negative slack at the slow corner did not get worse and the worst slack lost at most 25 ps;
+otherwise the routed database goes on to the final stage unchanged. The tolerance covers the
+coupling that rerouting changes on paths the ECO does not touch: in r16 the ECO halved the total
+negative slack and cleared every capacitance miss, while the one path it cannot repair moved by
+12 ps. r11's ECO, which took the worst slack from -2.171 to -4.706 ns, and r14's, which made
+both figures worse, are rejected by the rule.
 
 Synthesis maps the units without Yosys's generic ABC pass (``synth -noabc``), so that the
 Kogge-Stone carry chains reach the cell mapper as built. That pass re-maps each unit's logic

@@ -187,25 +187,31 @@ extract_corners 8_eco
 report_groups 8_eco_after
 report_electrical 8_eco_after
 
-# Keep the ECO only if the slow corner's worst setup slack, from the same extraction
-# before and after, did not get worse. Run r11's ECO took it from -2.171 to -4.706 ns
-# while the resizer's own estimate read -2.000. A rejected ECO leaves the routed
-# database as 8_eco, and its own database aside as 8_eco_rejected.
-proc slack_report_wns {name} {
+# Keep the ECO if the slow corner's total negative slack, from the same extraction before
+# and after, did not get worse and its worst slack lost at most $eco_wns_tolerance ns. Run
+# r11's ECO took WNS from -2.171 to -4.706 ns. In r16 the ECO halved TNS (-10.1 to -5.2 ns)
+# and cleared every capacitance miss, while rerouting moved the one path it cannot repair by
+# 12 ps (-1.430 to -1.442 ns). A rejected ECO leaves the routed database as 8_eco, and its
+# own database aside as 8_eco_rejected.
+set eco_wns_tolerance 0.025
+proc slack_report_value {name key} {
   set file [open $::report_dir/$name.slack.txt]
   set text [read $file]
   close $file
-  if {![regexp -line {^wns_slow_ns (\S+)$} $text -> wns] || ![string is double -strict $wns]} {
-    error "eco: no wns_slow_ns line in $::report_dir/$name.slack.txt"
+  if {![regexp -line "^$key (\\S+)\$" $text -> value] || ![string is double -strict $value]} {
+    error "eco: no $key line in $::report_dir/$name.slack.txt"
   }
-  return $wns
+  return $value
 }
-set wns_before [slack_report_wns 8_eco_before]
-set wns_after [slack_report_wns 8_eco_after]
-if {$wns_after < $wns_before} {
+set wns_before [slack_report_value 8_eco_before wns_slow_ns]
+set wns_after [slack_report_value 8_eco_after wns_slow_ns]
+set tns_before [slack_report_value 8_eco_before tns_slow_ns]
+set tns_after [slack_report_value 8_eco_after tns_slow_ns]
+set verdict "WNS $wns_after ns after against $wns_before ns before, TNS $tns_after ns against $tns_before ns"
+if {$wns_after < $wns_before - $eco_wns_tolerance || $tns_after < $tns_before} {
   file rename -force $out_dir/8_eco.odb $out_dir/8_eco_rejected.odb
   file copy -force $out_dir/8_route.odb $out_dir/8_eco.odb
-  puts "eco: rejected, worst setup slack $wns_after ns after against $wns_before ns before; 8_eco.odb is the routed database"
+  puts "eco: rejected, $verdict; 8_eco.odb is the routed database"
 } else {
-  puts "eco: kept, worst setup slack $wns_after ns after against $wns_before ns before"
+  puts "eco: kept, $verdict"
 }
