@@ -205,6 +205,59 @@ proc build_reset_tree {port fanout masters} {
   puts "reset tree: $sinks sinks of [$net getName], buffers by level from the sinks up: [join $counts {, }]"
 }
 
+# Give the registers that capture an input port directly a buffer of their own, at their
+# centre. Hold repair for those registers, whose clocks come late behind the clock gates,
+# then delays only their branch: in r18 it put 0.69 ns delay cells on the port nets ahead of
+# the receiver's header decode, which had no hold need and failed setup by 1.3 ns.
+proc isolate_port_registers {buffer patterns} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm X] ne "NULL"} {
+      set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {![llength $registers] || !$others} continue
+    regsub -all {[^A-Za-z0-9_]} $name _ label
+    set driven [odb::dbNet_create $block "port_registers_$label"]
+    set cell [odb::dbInst_create $block $master "port_registers_$label"]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $driven
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    $cell setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  puts "repair: isolated the registers of $count input ports"
+}
+
 # Give every SRAM input pin a buffer of its own next to the pin, so that hold repair at
 # the SRAM pins delays only that pin and not the logic that shares its driver
 proc isolate_macro_inputs {buffer} {

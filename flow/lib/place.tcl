@@ -7,6 +7,7 @@ source $::env(FLOW_BLOCK_DIR)/clock.tcl
 model_sram_clock_advance
 isolate_macro_inputs sg13g2_buf_2
 build_reset_tree $reset_port $reset_tree_fanout $reset_tree_buffers
+isolate_port_registers sg13g2_buf_2 $port_register_inputs
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and tie cells

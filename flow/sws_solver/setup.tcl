@@ -60,6 +60,8 @@ set repair_max_wire_um 300
 # 14% over the capacitance limit that repair had passed.
 set repair_slew_margin 20
 set repair_cap_margin 20
+# Inputs whose directly captured registers get a buffer of their own at placement
+set port_register_inputs {w_valid w_data*}
 # The reset net's tree: fanout and buffer of each level from the sinks up
 set reset_tree_fanout 8
 set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
