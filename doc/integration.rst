@@ -229,64 +229,71 @@ next to its pin.
 Density
 -------
 
-The GDS carries the metal fill that the final stage adds with the platform's fill rules. The
-kit's density rules were run on the GDS of the release run r14, with the kit's KLayout deck in
-its density-only mode, on 4 threads in 818 s::
+The final stage fills Metal1 to Metal5 and TopMetal1 by the block's own rules
+(``flow/sws_solver/fill.tcl``), and ``flow/lib/gds.py`` fills Activ outside the cells in the
+kit's pattern of 3.4 um squares at a 5 um pitch. Metal fill shapes run from 5 x 5 down to 1 x 1 um
+(MFil.a1, MFil.a2) and keep the kit's 0.42 um to other metal (MFil.c). Fill on Metal2 and
+Metal3 is packed at 0.42 um (MFil.b), and on Metal1, Metal4 and Metal5 at 1.2 um. TopMetal1
+takes 10 x 5 um shapes 3 um apart (TM1Fil.a, TM1Fil.c). The platform's own fill rules, with one
+2 x 5 um shape and 1.0 um to other metal, left every metal and Activ under its minimum in r14.
+
+The kit's density rules were run with the kit's KLayout deck in its density-only mode, on 4
+threads::
 
     $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=sws_solver.gds \
       --topcell=sws_solver --run_dir=DENSITY_FOLDER --density_only --density_thr=4
 
-The block fails them. Every metal from Metal1 to Metal5 and Activ stays under the minimum global
-density, and Metal2 and Metal3 also fail the minimum in windows of 800 by 800 um. The figures of
-r08's GDS (8 lanes, larger outline) were within 2.1 points of these.
-
-.. list-table:: Density of the r14 GDS
+.. list-table:: Density by the kit's rules, r14's routed database with the present fill
    :header-rows: 1
 
    * - Layer
-     - Density
+     - r14 as released
+     - Present fill
      - Rule
-     - Result
    * - Activ
      - 34.97%
+     - 36.87%
      - at least 35% (AFil.g)
-     - fails
    * - GatPoly
      - 21.29%
+     - 21.29%
      - at least 15%
-     - passes
    * - Metal1
      - 31.26%
+     - 44.02%
      - 35% to 60% (M1.j)
-     - fails
    * - Metal2
      - 20.77%
+     - 36.27%
      - 35% to 60% (M2.j), at least 25% in every window (M2Fil.h)
-     - fails, and 8 windows fail
    * - Metal3
      - 24.50%
+     - 40.00%
      - 35% to 60% (M3.j), at least 25% in every window (M3Fil.h)
-     - fails, and 6 windows fail
    * - Metal4
      - 30.11%
+     - 46.74%
      - 35% to 60% (M4.j)
-     - fails
    * - Metal5
      - 33.80%
+     - 52.73%
      - 35% to 60% (M5.j)
-     - fails
    * - TopMetal1
      - 40.57%
+     - 40.57%
      - 25% to 70%
-     - passes
    * - TopMetal2
      - 0%
-     - 25% to 70% (TM2.c)
-     - fails, since the layer is left to the chip's grid and fill
+     - 0%
+     - 25% to 70% (TM2.c), left to the chip's grid and fill
 
-The kit applies the global figures to the whole chip, and the chip's fill can still lift them.
-The windows lie inside the block, however, where the chip cannot add fill through the abstract's
-obstructions, so metal density is open for the block itself.
+With the present fill every layer that the block owns passes, the windows of Metal2 and Metal3
+included, and the only rule that fails is TM2.c. Metal2 has the least room, 1.27 points above
+its minimum. The kit's fill-rule checks (AFil, GFil, M1Fil to M5Fil, TM1Fil spacing to other
+layers) found nothing on that GDS. The part of the kit's main deck that checks the width of
+fill shapes and the space between them (its maximal runset) was stopped after 92 minutes
+without a result, so those rules were not checked by the kit's deck on that GDS. The extraction does not see fill, so the
+coupling that fill at 0.42 um from a Metal2 or Metal3 wire adds is not in the timing figures.
 
 The platform's fill rules also fill TopMetal2 (20,735 shapes in r08), although the block routes
 nothing there and its abstract leaves the layer free for the chip's grid. Such fill would lie

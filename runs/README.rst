@@ -172,3 +172,44 @@ last full sign-off run, written by ``signoff run --record``.
      - not run
      - 51,826
      - 791,912
+   * - r16_generic_abc_and_reset_tree
+     - 226bfe3
+     - detailed route and a rejected ECO (trial on r14's outline; flow's extraction with
+       sign-off's rules)
+     - -1.430
+     - -10.1
+     - +0.008
+     - 0
+     - 0 (router)
+     - 59,911 (placement)
+     - 849,816 (placement)
+   * - r17_receiver_region
+     - 226bfe3
+     - placement (trial)
+     - -0.418
+     - -5.1
+     - +0.074
+     - not run
+     - not run
+     - 60,317
+     - 859,577
+   * - r18_run
+     - 226bfe3
+     - see the run record
+     - see the run record
+     - see the run record
+     - see the run record
+     - 0
+     - see the run record
+     - 60,318 (placement)
+     - 856,674 (placement)
+   * - r19_port_registers
+     - 226bfe3
+     - global route (trial from r18's global placement)
+     - -0.996
+     - -62.9
+     - +0.049
+     - 0
+     - not run
+     - 60,383 (placement)
+     - 854,325 (placement)

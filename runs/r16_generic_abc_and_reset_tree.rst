@@ -167,3 +167,41 @@ r16 cannot be a release: the new mapping takes 5.9% more cell area, so r14's out
 
 The route stage ran two antenna rounds with no net over the ratio, each routing again for about
 ten minutes (3,935 s in all). Commit 3623f98 skips such a round.
+
+Routed ECO
+----------
+
+The ECO ran with the script of commit 7979fb2, which first buffers each pin that the extraction
+finds over a limit, on 5 threads in 3,320 s::
+
+    eco: eco_capacitance_0 at 164.55 818.53 for capacitance at u_vec.u_ram/A_DOUT[13]
+    eco: buffered 3 pins over a slew or capacitance limit
+    eco: 714 nets changed, 545 routed ones unrouted
+    eco: 0 routing violations
+    eco: 8_eco_after violations: slew 0, capacitance 0, fanout 0
+    eco: rejected, worst setup slack -1.442 ns after against -1.430 ns before; 8_eco.odb is the routed database
+
+.. list-table:: ECO of r16, flow extraction with the sign-off rules
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - WNS (ns)
+     - -1.430
+     - -1.442
+   * - TNS (ns)
+     - -10.1
+     - -5.2
+   * - hold (ns)
+     - +0.008
+     - +0.050
+   * - capacitance pins over
+     - 3
+     - 0
+
+The ECO halved the total negative slack, brought hold to its margin and cleared the
+capacitance misses, but it cannot repair the receiver's input path, and rerouting moved that
+path by 12 ps, so the rule of the time rejected it. Commit e0752e0 keeps an ECO whose total
+negative slack does not get worse and whose worst slack loses at most 25 ps. By that rule this
+ECO would have been kept.
