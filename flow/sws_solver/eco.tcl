@@ -44,39 +44,62 @@ foreach net [[ord::get_db_block] getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Buffer the pins that the extraction finds over a limit: a net over the capacitance limit
-# at its driver, a pin over the slew limit next to that pin. The resizer below estimates
-# from Steiner trees and passes nets that the router took round a macro (r16: a u_vec data
-# output at 0.137 pF against 0.064, its register 152 um away behind the macro).
+# Buffer the nets that the extraction finds over a limit: at the driver when the driver
+# itself is over, or the net over the capacitance limit, otherwise next to each load pin over
+# the slew limit. The resizer below estimates from Steiner trees and passes nets that the
+# router took round a macro (r16: a u_vec data output at 0.137 pF against 0.064, its
+# register 152 um away behind the macro; r18: 3.0 ns of slew across u_vec).
 proc buffer_electrical_violations {buffer} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set report [utl::teeStringEnd]
+  set block [ord::get_db_block]
   set kind {}
-  set pins {}
+  set at_driver {}
+  set at_load {}
   foreach line [split $report \n] {
     if {[regexp {^max slew} $line]} { set kind slew }
     if {[regexp {^max capacitance} $line]} { set kind capacitance }
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && $kind ne ""} {
-      dict set pins $pin $kind
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || $kind eq ""} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $name"
+    }
+    set net [[$iterm getNet] getName]
+    if {$kind eq "capacitance" || [$iterm isOutputSignal]} {
+      dict set at_driver $net 1
+    } else {
+      dict lappend at_load $net $name
     }
   }
   set count 0
-  dict for {name kind} $pins {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    lassign [[[ord::get_db_block] findITerm $name] getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set label "eco_${kind}_$count"
-    if {$kind eq "capacitance"} {
-      insert_buffer -buffer_cell $buffer -net $net -location $location -buffer_name $label -net_name ${label}_net
-    } else {
-      insert_buffer -buffer_cell $buffer -net $net -load_pins $pin -location $location -buffer_name $label -net_name ${label}_net
+  foreach net [dict keys $at_driver] {
+    set driver {}
+    foreach iterm [[$block findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    puts "eco: $label at $location for $kind at $name"
+    if {$driver eq ""} {
+      error "eco: net $net has no driver"
+    }
+    lassign [$driver getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell $buffer -net [get_nets $net] -location $location \
+      -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
+    puts "eco: buffer at $location behind the driver [$driver getName] of $net"
     incr count
   }
-  puts "eco: buffered $count pins over a slew or capacitance limit"
+  dict for {net names} $at_load {
+    if {[dict exists $at_driver $net]} continue
+    foreach name $names {
+      lassign [[$block findITerm $name] getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins [get_pins $name] -location $location \
+        -buffer_name eco_load_$count -net_name eco_load_${count}_net
+      puts "eco: buffer at $location ahead of the load $name on $net"
+      incr count
+    }
+  }
+  puts "eco: inserted $count buffers for pins over a slew or capacitance limit"
 }
 
 # Estimate the nets that the resizer changes from Steiner trees, and keep the extracted
