@@ -95,8 +95,8 @@ state column says what has been run so far, and from which run.
      - cell count at synthesis and at placement against the budget; setup and hold at the SRAM
        pins in the routed sign-off run
      - SRAM pins pass in r08 (one-off OpenSTA query with the sign-off SPEF: setup at the inputs
-       +0.210 ns, reads +0.797 ns, hold +0.014 ns). Cell count open: 48,177 synthesized and
-       54,365 placed with 6 lanes (run r14) against about 33,000
+       +0.210 ns, reads +0.797 ns, hold +0.014 ns). Cell count open: 53,535 synthesized and
+       60,318 placed with 6 lanes (run r18) against about 33,000
    * - R8
      - A marker packet with a gap made the later source words parse as headers.
      - medium
@@ -257,8 +257,8 @@ state column says what has been run so far, and from which run.
        presents the choice of LANES by the cell count as its own rule within the 6 to 8 lanes
        that the requirements allow.
      - the cell counts by unit at synthesis and placement in the specification
-     - passes: the specification gives 48,177 synthesized and 54,365 placed cells by unit
-       group (run r14)
+     - passes: the specification gives 53,535 synthesized and 60,318 placed cells by unit
+       group (run r18)
    * - R26
      - Global placement put 2,602 of lane 6's 2,816 cells south of u_mtx2, which sat in the
        middle macro row with cell rows on both sides, and setup missed by 2.615 ns (r08).
@@ -269,7 +269,7 @@ state column says what has been run so far, and from which run.
        fail on the arrangement without regions and on a planted fault), in CI at global
        placement, and ``make check-floorplan-grt`` at global route
      - passes: all 6 lanes inside their bands at global placement and in the final database of
-       the release run r14, and in CI (commit 4ec7e15)
+       the release run r14 and of run r18 (``runs/r18/check_floorplan.txt``), and in CI
    * - R27
      - The flow's extraction was about 12% kinder than sign-off's at the slow corner (r08: WNS
        -2.058 against -2.615 ns), so repair stopped short.
@@ -288,7 +288,8 @@ state column says what has been run so far, and from which run.
        extracted parasitics and Steiner estimates on changed nets, reroutes only those nets and
        repairs antennas. It runs in the chain to GDS.
      - run record r10 (trial on r08's routed database) and the release run
-     - passes as a stage: it runs in the chain with no router violation (r10, r11, r13, r14),
-       removes rebuffer chains, and is kept only if setup does not get worse. On r11's database
-       it took setup from -2.171 to -1.307 ns (r13). In r14 it read -1.863 ns against
-       -1.844 ns before and was rejected, so setup stays open
+     - passes: it runs in the chain with no router violation (r10, r11, r13, r14, r16, r18),
+       buffers the nets over a slew or capacitance limit, removes rebuffer chains, and is kept
+       when total negative slack improves and the worst slack loses at most 25 ps. In r18 it
+       took setup from -0.649 to -0.430 ns, TNS from -90.1 to -3.2 ns and the slew misses
+       from 4 to 0. Setup stays open at -0.430 ns

@@ -10,9 +10,54 @@ on a typical-only SRAM view are marked as estimates.
 
 .. figure:: images/placement.png
 
-   Final placement of run r14, cells coloured by unit: MAC lanes red, writeback orange, injection
+   Final placement of run r18, cells coloured by unit: MAC lanes red, writeback orange, injection
    green, weighting cyan, segment loop purple, history pink, on-time extractor olive, receiver
-   blue, SRAM macros dark grey.
+   blue, SRAM macros dark grey. The rest of this report describes release 1.0 (run r14) unless
+   a section names r18.
+
+Since release 1.0
+-----------------
+
+Run r18 (branch ``r18``, runs/r18_run.rst) implements the same RTL with these flow changes,
+each made at a cause read from r14's sign-off and the probes of runs r16 to r19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Effect
+   * - synthesis without Yosys's generic ABC pass, except for the MAC lanes and the writeback
+       unit
+     - the pass turned the Kogge-Stone carry chains into ripple chains, 25 NAND stages in the
+       injection loop
+     - injection unit 3.611 against 5.523 ns without wires; routed injection loop from -1.710 to
+       -0.114 ns (r16); 5,358 cells more
+   * - the reset net's tree built by location, fanout 8, buffers from sg13g2_buf_2 to buf_16
+     - the resizer's fanout repair made a 14-buffer chain, 3.4 ns deep
+     - recovery from -0.124 to +0.315 ns
+   * - repair with 20% of the slew and capacitance limits spare
+     - routed nets up to 10% and 14% over limits that placement had passed
+     - no slew pin over after routing, and 3 u_vec data outputs over capacitance, routed
+       round the macro (r16)
+   * - the outline derived again, 1,861.68 x 1,164.24 um
+     - the new mapping has 5.9% more cell area, 55.7% utilization on the old outline
+     - 54.0% at the floorplan
+   * - the receiver held at the west link pins during global placement
+     - the unit spread over 1 mm, and its input paths ran 300 um from the pins
+     - -0.418 against -1.245 ns at placement (r17)
+   * - the ECO buffers the nets over a slew or capacitance limit at their driver or load, and
+       is kept when total negative slack improves and the worst slack loses at most 25 ps
+     - the resizer's Steiner estimate passes nets routed round a macro, and r16's ECO was
+       rejected for 12 ps on a path it cannot repair
+     - WNS -0.649 to -0.430 ns, TNS -90.1 to -3.2 ns, slew pins 4 to 0 (r18)
+   * - the block's own fill rules and the Activ fill
+     - the platform's fill rules left every metal and Activ under the kit's density minimum
+     - density passes on every layer the block owns (integration notes, Density)
+
+r18 still puts hold delay cells on the w_data and w_valid nets after the clock tree, ahead of
+the receiver's header decode. Commit 53db347 gives the registers that capture those ports a
+buffer of their own (trial r19), which no full run has used yet.
 
 Floorplan
 ---------

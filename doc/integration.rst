@@ -5,6 +5,12 @@ Integration notes
 its east side. It is one flat hardened block with seven SRAM macros inside, clocked by the chip's
 only clock, ``clk``.
 
+These notes go with release 1.0 (run r14) and its views, except the section on density, which
+describes the present fill. The present flow (run r18) has the same ports, pin edges, budgets
+and supply straps, but a larger outline, 1,861.68 x 1,164.24 um against 1,832.88 x 1,145.34 um
+in release 1.0, and its views have not been written yet. Plan the chip's floorplan for the
+larger outline.
+
 Ports and budgets
 -----------------
 
@@ -243,54 +249,55 @@ threads::
     $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=sws_solver.gds \
       --topcell=sws_solver --run_dir=DENSITY_FOLDER --density_only --density_thr=4
 
-.. list-table:: Density by the kit's rules, r14's routed database with the present fill
+.. list-table:: Density by the kit's rules
    :header-rows: 1
 
    * - Layer
      - r14 as released
-     - Present fill
+     - r18 (present fill)
      - Rule
    * - Activ
      - 34.97%
-     - 36.87%
+     - 36.81%
      - at least 35% (AFil.g)
    * - GatPoly
      - 21.29%
-     - 21.29%
+     - 21.10%
      - at least 15%
    * - Metal1
      - 31.26%
-     - 44.02%
+     - 43.84%
      - 35% to 60% (M1.j)
    * - Metal2
      - 20.77%
-     - 36.27%
+     - 35.45%
      - 35% to 60% (M2.j), at least 25% in every window (M2Fil.h)
    * - Metal3
      - 24.50%
-     - 40.00%
+     - 38.83%
      - 35% to 60% (M3.j), at least 25% in every window (M3Fil.h)
    * - Metal4
      - 30.11%
-     - 46.74%
+     - 46.39%
      - 35% to 60% (M4.j)
    * - Metal5
      - 33.80%
-     - 52.73%
+     - 51.92%
      - 35% to 60% (M5.j)
    * - TopMetal1
      - 40.57%
-     - 40.57%
+     - 40.59%
      - 25% to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25% to 70% (TM2.c), left to the chip's grid and fill
 
-With the present fill every layer that the block owns passes, the windows of Metal2 and Metal3
-included, and the only rule that fails is TM2.c. Metal2 has the least room, 1.27 points above
-its minimum. The kit's fill-rule checks (AFil, GFil, M1Fil to M5Fil, TM1Fil spacing to other
-layers) found nothing on that GDS. The part of the kit's main deck that checks the width of
+On the GDS of run r18 (822 s on 2 threads, ``runs/r18/density.txt``) every layer that the block
+owns passes, the windows of Metal2 and Metal3 included, and the only rule that fails is TM2.c.
+Metal2 has the least room, 0.45 points above its minimum. The same fill on r14's routed
+database gave Metal2 36.27%, and there the kit's fill-rule checks (AFil, GFil, M1Fil to M5Fil,
+TM1Fil spacing to other layers) found nothing. The part of the kit's main deck that checks the width of
 fill shapes and the space between them (its maximal runset) was stopped after 92 minutes
 without a result, so those rules were not checked by the kit's deck on that GDS. The extraction does not see fill, so the
 coupling that fill at 0.42 um from a Metal2 or Metal3 wire adds is not in the timing figures.

@@ -735,17 +735,18 @@ Cell count
 ----------
 
 The plan sized the block at about 36,000 placed cells with 8 lanes, about 32,000 with 6, from
-the budgets below. The table gives the frozen 6-lane RTL as synthesized and as placed in the
-release run (r14, commit 4ec7e15), so the block's planned size is the measured one: about 54,000
-placed cells, 65% over the stated size of about 33,000. Each unit has the same count as in r11.
-The 2,088 cells more than r11 are repair buffers at the top level, where r14 also buffers every
-wire longer than 300 um and uses no buf_1. Every unit group except the receiver
-side is over its budget. The lanes hold their registers as planned, but each lane's 18 x 18
-multiplier and 40-bit accumulator take about 2,800 cells against the 2,000 budgeted. The
-writeback, injection and history units are nearly twice their budget, because their adders and
-saturation work on 32 to 40 bits per word and their register banks are muxed-D scan flip-flops.
+the budgets below. The table gives the frozen 6-lane RTL as synthesized and as placed in run r18,
+so the block's planned size is the measured one: about 60,000 placed cells, 83% over the stated
+size of about 33,000. Against release 1.0 (r14: 48,177 synthesized, 54,365 placed), synthesis
+without the generic ABC pass adds 5,358 cells, most of them in the injection, weighting,
+segment-loop and history units, whose carry chains it keeps (see Timing budget). Every unit
+group except the receiver side is over its budget. The lanes hold their registers as planned,
+but each lane's 18 x 18 multiplier and 40-bit accumulator take about 2,800 cells against the
+2,000 budgeted. The writeback, injection and history units are about twice their budget,
+because their adders and saturation work on 32 to 40 bits per word and their register banks
+are muxed-D scan flip-flops.
 
-.. list-table:: Cells by unit group (standard cells, without fill, taps and decap)
+.. list-table:: Cells by unit group, run r18 (standard cells, without fill, taps and decap)
    :header-rows: 1
 
    * - Unit group
@@ -754,20 +755,20 @@ saturation work on 32 to 40 bits per word and their register banks are muxed-D s
      - Placed
    * - MAC lanes (6) and their shared registers
      - 12,000
-     - 17,816
-     - 16,964
+     - 17,828
+     - 16,976
    * - injection register, voltage register, writeback (u_inj, u_wb)
      - 6,000
-     - 11,559
-     - 10,497
+     - 13,150
+     - 12,042
    * - segment loop, weighting, history (u_seg, u_weight, u_hist)
      - 5,500 and three multipliers
-     - 14,413
-     - 13,649
+     - 17,837
+     - 16,860
    * - receiver, sequencer, extractor, transmitter
      - 3,500
-     - 3,816
-     - 3,577
+     - 4,147
+     - 3,918
    * - SRAM wrappers (capture registers and their buffers)
      - not budgeted
      - 300
@@ -775,11 +776,11 @@ saturation work on 32 to 40 bits per word and their register banks are muxed-D s
    * - clock, scan-enable and reset trees, timing repair, ties, port buffers
      - 3,200
      - 273
-     - 8,546
+     - 9,390
    * - total
      - about 32,000
-     - 48,177
-     - 54,365
+     - 53,535
+     - 60,318
 
 RTL freeze
 ----------
