@@ -195,14 +195,15 @@ last full sign-off run, written by ``signoff run --record``.
      - 859,577
    * - r18_run
      - 226bfe3
-     - see the run record
-     - see the run record
-     - see the run record
-     - see the run record
+     - sign-off of the final database, SIGNOFF FAIL (clock slew at the typical corner without a
+       pending row when judged; setup open)
+     - -0.431
+     - -3.2
+     - +0.049
      - 0
-     - see the run record
-     - 60,318 (placement)
-     - 856,674 (placement)
+     - clean (sign-off)
+     - 64,170
+     - 940,728
    * - r19_port_registers
      - 226bfe3
      - global route (trial from r18's global placement)

@@ -18,8 +18,10 @@ had the same inputs in both commits:
 * c5f60ff (picked as 017988c), before the second start of the ECO: an overloaded driver is
   buffered at the driver.
 * 6f82769, before the sign-off: the pending list with r18's figures.
+* f41cd7f, while the sign-off ran and after its clocks check had been judged: a pending row for
+  the clock slew at the typical corner.
 
-The checkout is kept as branch ``r18`` (commit 6f82769), and its flow inputs equal main's at
+The checkout is kept as branch ``r18`` (commit f41cd7f), and its flow inputs equal main's at
 c5f60ff except for commit 53db347, which came after the run. From the ECO on, make ran with 14
 threads.
 
@@ -154,3 +156,53 @@ After the ECO 25 endpoints fail, by the flow's extraction::
 The final stage filled the block by its own rules (Metal1 to Metal5 and TopMetal1, 288,921
 shapes) and ``gds.py`` added the Activ fill. All 6 lanes lie in their bands in the final
 database (``r18/check_floorplan.txt``). The final database holds 64,161 standard cells.
+
+Sign-off
+--------
+
+``signoff run signoff/sws_solver.toml -j 14 --out build/signoff/full --record`` inside
+``make signoff`` ended::
+
+    OPEN  slack        35 of 36 items passed, 181 s
+            fail setup/func/slow_1p08V_125C: -0.43054 ns (at least 0), w_data[2] to u_rx.w_ready$_DFF_PN0_/D; 25 of 10190 endpoints miss, by 3.219 ns in all [open: ...]
+    FAIL  clocks       8 of 10 items passed, 298 s
+            fail slew/func/typ_1p20V_25C: 202.67 ps (at most 150), u_hist.vec_address[7]$_DFF_PN0_/CLK; 2 of 4788 pins over
+            fail slew/shift/typ_1p20V_25C: 202.67 ps (at most 150), u_hist.vec_address[7]$_DFF_PN0_/CLK; 2 of 4788 pins over
+    PASS  drc          3 of 3 items passed, 3712 s
+    SIGNOFF FAIL sws_solver (not signed off): 26 passed; failed: clocks; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clock slew miss had no row in ``signoff/pending`` when the clocks check was judged. Its
+tree net, clknet_4_7_0_clk_regs, runs from a buffer at u_vec's south edge to loads north of the
+macro, 0.215 pF of wire round it, with 275 ps of slew at the slow corner already in the routed
+database. The flow times only the slow and fast corners, so neither the tree stage nor the ECO
+saw it, and r14's tree had passed. The row was added (f41cd7f) while the run went on.
+
+.. list-table:: Sign-off of r18's final database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, func, slow
+     - -0.431 ns, 25 of 10,190 endpoints, TNS -3.219 ns: w_data[2] to u_rx.w_ready
+   * - recovery, func, slow
+     - +0.314 ns
+   * - hold, both modes, all corners
+     - passes, worst +0.049 ns (fast)
+   * - clock slew, typical corner
+     - 202.67 ps against 150 at 2 of 4,788 clock pins
+   * - slew, capacitance, fanout, port buffers
+     - pass: worst capacitance u_vec.u_ram/A_DOUT[10] 63.79 fF against 64, worst slew
+       u_weight.cell_4973/C 2.426 ns against 2.507
+   * - antennas
+     - no net over the ratio
+   * - DRC (3,712 s, 862 rules, with the fill), LVS, routing, IR drop
+     - pass: LVS compared 137,260 instances and 64,495 nets; 0.109% drop on VDD and 0.080%
+       on VSS
+   * - power, typical corner
+     - 40.19 mW
+   * - equivalence, RTL, gate-level runs, bench, coverage, mutants and the rest
+     - pass (coverage 100% and 100%, mutants 93.3% and 100%)
+
+The own checks ran after it in the same ``make signoff``: the scan shift through all 8 chains
+(4,788 flip-flops, 180 s), the four-state reset run and ``segment_loop`` at +1.126 ns (0 of 98
+endpoints failing) passed.

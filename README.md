@@ -7,58 +7,62 @@ freewheeling legs through their sub-step segments, solves a 24-node network with
 inverse matrix on 6 MAC lanes in four passes, and sends the 24 node voltages east, the last word
 exactly 170 cycles after the marker. It is one flat block with seven SRAM macros.
 
-![Routed block of release 1.0 (run r14)](doc/images/routed.png)
+![Routed block of run r18](doc/images/routed.png)
 
-The picture shows the routed GDS of release 1.0: matrix macros at the north-east and south-east
-corners, the history, vector, edge and parameter macros on the west side, TopMetal1 supply
-straps over the full height. The placement by unit is in the implementation report.
+The picture shows the routed GDS of run r18 with its fill: matrix macros at the north-east and
+south-east corners, the history, vector, edge and parameter macros on the west side. The fill
+on Metal1 to TopMetal1 covers most of the core. The placement by unit is in the implementation report.
 
 ## Status
 
-Release 1.0 is commit 35e6aa9, tagged `v1.0`. Its run is r14: `make signoff NUM_CORES=10` in a
-clean checkout of commit 4ec7e15 with an empty build folder built every stage to GDS, and
-`make signoff` at 35e6aa9, whose flow inputs are the same, judged that database again after
-the pending list and `runs/signoff.csv` had been brought up to date (run record r14). The
-views come from the same database (`make views-write`, `make views-check`).
+The design is **not signed off**. The last full run is r18: `make signoff` in a clean checkout
+with an empty build folder, on branch `r18` (commit f41cd7f). That branch is main up to commit
+e0752e0, plus the ECO's driver-buffer fix (c5f60ff on main) and the pending list; each stage ran
+from the committed inputs it reads (run record r18). Its sign-off verdict is
+SIGNOFF FAIL: 26 checks passed, setup is open on its pending row, and the clocks check failed on two clock pins over the slew limit at the typical corner, whose pending row was added while the run was under way (see Open). Setup misses by 0.430 ns at 25 endpoints: the worst is a receiver input path
+that carries a hold delay cell, then the history unit's multiplier. Reset recovery, hold, slew,
+capacitance, antennas, DRC, LVS and the `segment_loop` group pass. The own checks were run by the same `make signoff`; the scan shift through all 8 chains, the four-state reset run and the `segment_loop` slack pass (block figures and latency table: run record r18).
 
-The design is **not signed off**. The sign-off verdict is SIGNOFF OPEN: 26 checks passed, and
-what fails stands in `signoff/pending`. Setup misses by 1.844 ns, reset recovery by 0.124 ns,
-and 7 slew and 5 capacitance pins are over their limits. DRC, LVS, IR drop, antennas, hold and
-every other check of the sign-off command passed, and so did the own checks. The release is the
-routed database of r14, because the routed ECO made setup 19 ps worse and the flow kept the
-database before it. The RTL is frozen at commit 226bfe3 (6 lanes).
+Main has one flow change after r18 that no full run has used yet: the registers that capture
+w_valid and w_data get a buffer of their own at placement, so that hold repair no longer delays
+the header decode (commit 53db347, trial r19: -0.452 ns after the clock tree against -1.315 in
+r18).
+
+Release 1.0 (tag `v1.0`, commit 35e6aa9, run r14) is the hand-off so far, with its views. Main
+has moved on from it: synthesis keeps the carry chains, the outline is 1,861.68 x 1,164.24 um
+instead of 1,832.88 x 1,145.34, and the GDS carries the block's own fill. The RTL is the same,
+frozen at commit 226bfe3 (6 lanes).
 
 ## Targets and results
 
-All figures come from run r14 (flow at commit 4ec7e15, sign-off at 35e6aa9, RTL 226bfe3): the
-sign-off run (`build/signoff/full`) and the own checks on the final database, unless the row
-says otherwise.
+All figures come from run r18 (branch `r18`, commit f41cd7f, RTL 226bfe3): the sign-off run
+(`build/signoff/full`) and the own checks on the final database, unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -1.844 ns, 1,051 of 10,186 endpoints, TNS -1,248 ns | sign-off |
-| Hold at the slow and fast corners, both modes | 0 or better | passes | sign-off |
-| Reset recovery, slow corner | 0 or better | -0.124 ns, 12 of 4,786 endpoints | sign-off |
-| `segment_loop` path group, slow corner | positive slack | +0.470 ns, 0 of 98 endpoints failing | `make loop-slack` |
-| Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in all 9 bench runs (329 frames) and in all 36 gate-level runs on the final netlist | sign-off bench and gatesim |
+| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -0.431 ns, 25 of 10,190 endpoints, TNS -3.219 ns | sign-off |
+| Hold at the slow and fast corners, both modes | 0 or better | passes, worst +0.049 ns (fast corner) | sign-off |
+| Reset recovery, slow corner | 0 or better | +0.314 ns | sign-off |
+| `segment_loop` path group, slow corner | positive slack | +1.126 ns, 0 of 98 endpoints failing | `make loop-slack` |
+| Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in every bench run and in all gate-level runs on the final netlist | sign-off bench and gatesim |
 | Throughput, sustained workload | one step every 200 cycles | 200 cycles | sign-off bench |
-| Standard cells as placed | about 33,000 | 54,365 placed, 48,177 synthesized | flow reports |
-| Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,832.88 x 1,145.34 um (2.099 mm2, 1.600:1), 54.0% | flow reports, sign-off |
-| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database | CI and r14 (`scripts/check_floorplan.py`) |
-| Routing | no overflow, no violation | no global-route overflow (30.58%), 0 detailed-route violations | flow, sign-off |
+| Standard cells as placed | about 33,000 | 60,318 placed, 53,535 synthesized | flow reports |
+| Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,861.68 x 1,164.24 um (2.167 mm2, 1.599:1), 54.0% | flow reports, sign-off |
+| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database (`runs/r18/check_floorplan.txt`) | `scripts/check_floorplan.py` |
+| Routing | no overflow, no violation | no global-route overflow (31.90%), 0 detailed-route violations | flow, sign-off |
 | Antennas | none | none | sign-off |
-| Slew and capacitance | Liberty and SDC limits | 7 slew pins over (worst u_vec.u_ram/A_ADDR[2], 0.654 ns against 0.595) and 5 capacitance pins over (worst u_par.u_ram/A_DOUT[12], 72.8 fF against 64) | sign-off |
-| Static IR drop | 3% on each rail | 0.07% on VDD and on VSS | sign-off |
-| Power, typical corner (estimate) | reported | 39.3 mW | sign-off |
-| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean | sign-off |
+| Slew and capacitance | Liberty and SDC limits | no pin over (worst capacitance u_vec.u_ram/A_DOUT[10], 63.79 fF against 64); clock slew at the typical corner 202.67 ps against 150 at 2 clock pins (clocks check) | sign-off |
+| Static IR drop | 3% on each rail | 0.109% on VDD and 0.080% on VSS | sign-off |
+| Power, typical corner (estimate) | reported | 40.19 mW | sign-off |
+| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean, with the fill (862 rules, 3,712 s) | sign-off |
 | LVS (SRAMs as the kit's black boxes) | clean | clean | sign-off |
-| Placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clocks, gate-level runs, routing check | pass | pass | sign-off |
-| Coverage | 90% of lines and branches | 100% (547 of 547) and 100% (258 of 258) | sign-off |
+| Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clocks, gate-level runs) | pass | pass | sign-off |
+| Coverage | 90% of lines and branches | 100% of lines and branches | sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
-| Scan shift, four-state reset, latency table | pass | pass: 8 chains of 598 or 599 flip-flops shift through, no control output unknown after reset, 1,645 frames of 170 cycles | `make own-checks` |
-| Clock insertion and register skew, slow corner | reported | 2.213 to 2.628 ns, skew 0.415 ns; SRAM clock pins 0.58 to 0.71 ns ahead of the register mean | `make block-figures` |
-| Hand-off views | each read back by its consumer | 12 of 12 | `make views-check` |
-| Metal density, the kit's rules (not a limit of the block) | the kit's rules | fails: Activ 34.97%, Metal1 to Metal5 20.8% to 33.8%, 8 Metal2 and 6 Metal3 windows | kit deck, density only |
+| Scan shift, four-state reset, latency table | pass | scan shift: 8 chains, 4,788 flip-flops, pass; four-state reset: pass; latency table: run record r18 | `make own-checks` |
+| Clock insertion and register skew, slow corner | reported | sign-off: clock latency 2.232 ns (mean), skew 0.423 ns; `make block-figures`: run record r18 | `make block-figures` |
+| Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | passes on every layer the block owns (Activ 36.81%, Metal1 to Metal5 35.45% to 51.92%, TopMetal1 40.59%); TM2.c fails, TopMetal2 is the chip's | kit deck, density only |
+| Hand-off views | each read back by its consumer | 12 of 12 for release 1.0 (r14); not yet written for r18 | `make views-check` |
 
 ## Closed and open
 
@@ -69,31 +73,25 @@ Closed:
   the interface (findings R22 to R25). Bench, coverage and mutants pass.
 - The floorplan that holds each lane at its matrix macro, and the CI check that fails when a
   lane cell leaves its band.
-- The flow's parasitics equal sign-off's at every stage (runs r10 and r14), and the repair
-  margins are derived in the specification.
-- The routed ECO stage runs in the chain to GDS, removes rebuffer chains, and is kept only when
-  it does not make setup worse (runs r13 and r14).
-- The `segment_loop` group, antennas and hold.
-- The hand-off: `make views` and `make views-check` (12 views read back), the `segment_loop`
-  group report, the latency table, the implementation report and the integration notes.
+- The flow's parasitics equal sign-off's at every stage, and the repair margins are derived in
+  the specification.
+- The routed ECO stage runs in the chain to GDS. It buffers the nets that the extraction finds
+  over a slew or capacitance limit, repairs setup and hold, and is kept when the total negative
+  slack improves and the worst slack loses at most 25 ps (r18: WNS -0.649 to -0.430 ns, TNS
+  -90.1 to -3.2 ns, slew 4 to 0 pins).
+- Reset recovery, slew and capacitance (r18), the `segment_loop` group, antennas and hold.
+- Metal and Activ density by the kit's rules on every layer the block owns (integration notes,
+  Density).
 
-Open (each but the density has a row in `signoff/pending`):
+Open (each has a row in `signoff/pending`):
 
-- Setup: -1.844 ns. 399 of the 400 worst endpoints lie in the injection unit's read-add-write
-  loop, and the worst path runs from the weighting unit's blend register into that loop. Three
-  flow attempts (r11, r14, and the ECO of r13 and r14) took it from -2.171 to -1.844 ns. The
-  loop's path takes 8.5 ns routed against 5.5 ns without wires, so about 3 ns go to wires and
-  to the fanout into 24 node registers. ABC's speed script maps the injection unit 0.74 ns
-  faster and with a third fewer cells than the flow's area script (probe in r14). Trial r15
-  mapped it so up to placement: 2,539 fewer placed cells and -1.109 against -1.124 ns, not yet
-  judged at global route. The schedule has no spare cycle for another register stage.
-- Reset recovery: -0.124 ns. The reset tree is 14 buffers deep between the south-edge pin and
-  the weighting unit in the north-west corner.
-- Slew and capacitance, mostly at SRAM pins: u_par's data outputs drive their loads without a
-  buffer at the pin, and one u_vec address input sees a slow edge.
-- The cell count: 54,365 placed cells against about 33,000 (specification, Cell count).
-- Metal density: the kit's rules fail on the block's GDS (integration notes, Density), and the
-  chip cannot fill inside the block.
+- Setup: -0.430 ns at 25 endpoints (r18), from -1.844 ns at 1,051 in r14. Synthesis had turned
+  the parallel-prefix carry chains into ripple chains before cell mapping, so the injection
+  loop and the arithmetic of four other units were slow (r16). The receiver now sits at its
+  pins (r17). What is left is a hold delay cell on the receiver's input nets, which r19 removes,
+  and the history unit's multiplier.
+- The cell count: 60,318 placed cells against about 33,000 (specification, Cell count). The
+  faster mapping adds 5,358 cells at synthesis.
 
 ## Using the repository
 
