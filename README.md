@@ -19,7 +19,7 @@ The design is **not signed off**. The last full run is r18: `make signoff` in a 
 with an empty build folder, on branch `r18` (commit f41cd7f). That branch is main up to commit
 e0752e0, plus the ECO's driver-buffer fix (c5f60ff on main) and the pending list; each stage ran
 from the committed inputs it reads (run record r18). Its sign-off verdict is
-SIGNOFF FAIL: 26 checks passed, setup is open on its pending row, and the clocks check failed on two clock pins over the slew limit at the typical corner, whose pending row was added while the run was under way (see Open). Setup misses by 0.430 ns at 25 endpoints: the worst is a receiver input path
+SIGNOFF FAIL: 26 checks passed, setup is open on its pending row, and the clocks check failed on two clock pins over the slew limit at the typical corner, whose pending row was added while the run was under way (see Open). Setup misses by 0.431 ns at 25 endpoints: the worst is a receiver input path
 that carries a hold delay cell, then the history unit's multiplier. Reset recovery, hold, slew,
 capacitance, antennas, DRC, LVS and the `segment_loop` group pass. The own checks were run by the same `make signoff`; the scan shift through all 8 chains, the four-state reset run and the `segment_loop` slack pass (block figures and latency table: run record r18).
 
@@ -56,7 +56,7 @@ All figures come from run r18 (branch `r18`, commit f41cd7f, RTL 226bfe3): the s
 | Power, typical corner (estimate) | reported | 40.19 mW | sign-off |
 | DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean, with the fill (862 rules, 3,712 s) | sign-off |
 | LVS (SRAMs as the kit's black boxes) | clean | clean | sign-off |
-| Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clocks, gate-level runs) | pass | pass | sign-off |
+| Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clock tree and port skew, gate-level runs) | pass | pass | sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches | sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
 | Scan shift, four-state reset, latency table | pass | scan shift: 8 chains, 4,788 flip-flops, pass; four-state reset: pass; latency table: run record r18 | `make own-checks` |
