@@ -203,6 +203,9 @@ saw it, and r14's tree had passed. The row was added (f41cd7f) while the run wen
    * - equivalence, RTL, gate-level runs, bench, coverage, mutants and the rest
      - pass (coverage 100% and 100%, mutants 93.3% and 100%)
 
-The own checks ran after it in the same ``make signoff``: the scan shift through all 8 chains
-(4,788 flip-flops, 180 s), the four-state reset run and ``segment_loop`` at +1.126 ns (0 of 98
-endpoints failing) passed.
+The own checks ran after it in the same ``make signoff`` and passed: the scan shift through all
+8 chains (4,788 flip-flops, 180 s), the four-state reset run, ``segment_loop`` at +1.126 ns (0
+of 98 endpoints failing), the block figures (``r18/block_figures.txt``: insertion 2.117 to
+2.561 ns at the slow corner, register skew 0.444 ns, SRAM clock pins 0.55 to 0.65 ns ahead of
+the register mean) and the latency table (1,645 frames, every one 170 cycles). ``make signoff``
+then exited with status 1, because the sign-off verdict was FAIL.

@@ -21,7 +21,7 @@ e0752e0, plus the ECO's driver-buffer fix (c5f60ff on main) and the pending list
 from the committed inputs it reads (run record r18). Its sign-off verdict is
 SIGNOFF FAIL: 26 checks passed, setup is open on its pending row, and the clocks check failed on two clock pins over the slew limit at the typical corner, whose pending row was added while the run was under way (see Open). Setup misses by 0.431 ns at 25 endpoints: the worst is a receiver input path
 that carries a hold delay cell, then the history unit's multiplier. Reset recovery, hold, slew,
-capacitance, antennas, DRC, LVS and the `segment_loop` group pass. The own checks were run by the same `make signoff`; the scan shift through all 8 chains, the four-state reset run and the `segment_loop` slack pass (block figures and latency table: run record r18).
+capacitance, antennas, DRC, LVS and the `segment_loop` group pass. The own checks, run by the same `make signoff`, pass: the scan shift through all 8 chains, the four-state reset run, the `segment_loop` slack, the block figures and the latency table. `make signoff` exits with status 1 on the FAIL verdict.
 
 Main has one flow change after r18 that no full run has used yet: the registers that capture
 w_valid and w_data get a buffer of their own at placement, so that hold repair no longer delays
@@ -59,8 +59,8 @@ All figures come from run r18 (branch `r18`, commit f41cd7f, RTL 226bfe3): the s
 | Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clock tree and port skew, gate-level runs) | pass | pass | sign-off |
 | Coverage | 90% of lines and branches | 100% of lines and branches | sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
-| Scan shift, four-state reset, latency table | pass | scan shift: 8 chains, 4,788 flip-flops, pass; four-state reset: pass; latency table: run record r18 | `make own-checks` |
-| Clock insertion and register skew, slow corner | reported | sign-off: clock latency 2.232 ns (mean), skew 0.423 ns; `make block-figures`: run record r18 | `make block-figures` |
+| Scan shift, four-state reset, latency table | pass | pass: 8 chains of 598 or 599 flip-flops shift through, no control output unknown after reset, 1,645 frames of 170 cycles | `make own-checks` |
+| Clock insertion and register skew, slow corner | reported | 2.117 to 2.561 ns, skew 0.444 ns; SRAM clock pins 0.55 to 0.65 ns ahead of the register mean (`runs/r18/block_figures.txt`) | `make block-figures` |
 | Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | passes on every layer the block owns (Activ 36.81%, Metal1 to Metal5 35.45% to 51.92%, TopMetal1 40.59%); TM2.c fails, TopMetal2 is the chip's | kit deck, density only |
 | Hand-off views | each read back by its consumer | 12 of 12 for release 1.0 (r14); not yet written for r18 | `make views-check` |
 
