@@ -10,6 +10,75 @@ buffer_ports -buffer_cell sg13g2_buf_4
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
 source $::env(FLOW_BLOCK_DIR)/pins.tcl
 
+# Hold each listed register stage together for the timing-driven pass: its end registers,
+# their fan-in cone back to the registers that start the stage, and those start registers,
+# in a square region at the cone's centre in the first pass, sized for the cone's cell
+# area at the stage's density
+proc hold_register_stages {stages} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach {name patterns density} $stages {
+    set members [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+          dict set members [$inst getName] $inst
+          lappend queue [$inst findITerm D]
+          break
+        }
+      }
+    }
+    set ends [dict size $members]
+    if {!$ends} {
+      error "gpl: stage $name has no register named $patterns"
+    }
+    while {[llength $queue]} {
+      set iterm [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      dict set members [$inst getName] $inst
+      if {[[$inst getMaster] isSequential]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue $input
+        }
+      }
+    }
+    set area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {member inst} $members {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [dict size $members]
+    set half [expr {round(sqrt($area / $density) / 2)}]
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    set x [expr {min(max($x, [$core xMin] + $half), [$core xMax] - $half)}]
+    set y [expr {min(max($y, [$core yMin] + $half), [$core yMax] - $half)}]
+    set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    dict for {member inst} $members {
+      $group addInst $inst
+    }
+    puts [format "gpl: stage %s held in %.2f %.2f %.2f %.2f (%d end registers, %d cells, %.0f um2)" $name \
+      {*}[lmap value $box {ord::dbu_to_microns $value}] $ends $count [expr {$area / 1e6}]]
+  }
+}
+hold_register_stages $held_stages
+
 # Keep the resizer off the reset net while it places for timing. Rebuffering that net,
 # which reaches every flip-flop, stopped global placement with RSZ-2008 (wire step options
 # empty). The placement stage buffers it.

@@ -54,6 +54,11 @@ puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
 set period_ps [expr {int($::env(CLOCK_PERIOD_NS) * 1000)}]
+# The units whose port paths have the least time map with ABC's speed script first; the
+# area script then maps the rest
+foreach module $speed_abc_modules {
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $lib_slow {*}$dont_use -constr $constraints -D $period_ps $module
+}
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $lib_slow {*}$dont_use -constr $constraints -D $period_ps
 opt_clean -purge
 

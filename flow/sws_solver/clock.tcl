@@ -179,3 +179,82 @@ proc split_by_location {items limit} {
   return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [split_by_location [lrange $sorted $half end] $limit]]
 }
+
+# A tree net with loads on both sides of an inner macro (rows north and south of it, the
+# die edge on its west) is routed round the macro's open east end, which the tree builder,
+# timing a straight wire, does not see. In r18 such a net (clknet_4_7_0_clk_regs, a buf_8)
+# ran from the south edge of u_vec round its east end to loads north of it: 0.215 pF of
+# wire, 202.67 ps of slew at the typical corner against 150 (a buf_16 there still gave 171).
+# The loads on the far side from the driver get a buffer of their own at the macro's
+# corner on their side, when the way round is longer than max_detour_um; the buffer halves
+# the wire, whose delay it replaces.
+proc buffer_inner_macro_clock_nets {wrappers master max_detour_um} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set max_detour [ord::microns_to_dbu $max_detour_um]
+  set cell [[ord::get_db] findMaster $master]
+  set count 0
+  foreach wrapper $wrappers {
+    set inst [$block findInst $wrapper.u_ram]
+    if {$inst eq "NULL"} {
+      error "clock: no macro $wrapper.u_ram"
+    }
+    set box [$inst getBBox]
+    set open_x [expr {[$box xMax] + $halo}]
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+    }
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found dx dy
+      set driver_side [inner_macro_side $box $open_x $dx $dy]
+      if {$driver_side eq "open"} continue
+      set far {}
+      set longest 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set side [inner_macro_side $box $open_x $x $y]
+        if {$side eq "open" || $side eq $driver_side} continue
+        set corner_y [expr {$side eq "north" ? [$box yMax] : [$box yMin]}]
+        set detour [expr {abs($open_x - $dx) + abs($corner_y - $dy) + abs($open_x - $x) + abs($corner_y - $y)}]
+        set longest [expr {max($longest, $detour)}]
+        lappend far [$iterm getInst] [$iterm getMTerm]
+      }
+      if {![llength $far] || $longest <= $max_detour} continue
+      set far_side [expr {$driver_side eq "north" ? "south" : "north"}]
+      set corner_y [expr {$far_side eq "north" ? [$box yMax] + $halo : [$box yMin] - $halo}]
+      set name clkbuf_[regsub -all {[^A-Za-z0-9_]} $wrapper _]_$count
+      set buffer [odb::dbInst_create $block $cell $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach {inst mterm} $far {
+        set iterm [$inst findITerm [$mterm getName]]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation $open_x $corner_y
+      $buffer setPlacementStatus PLACED
+      set location [list [ord::dbu_to_microns $open_x] [ord::dbu_to_microns $corner_y]]
+      puts [format "clock: %s drives %d loads %s of %s from %s, %.0f um round it: buffer %s at %s" \
+        [$net getName] [expr {[llength $far] / 2}] $far_side $wrapper $driver_side \
+        [ord::dbu_to_microns $longest] $name $location]
+      incr count
+    }
+  }
+  puts "clock: $count tree nets buffered round inner macros"
+  return $count
+}
+
+# Side of an inner macro on which a point lies: north or south within its width and
+# halo, else open
+proc inner_macro_side {box open_x x y} {
+  if {$x >= $open_x} { return open }
+  if {$y >= [$box yMax]} { return north }
+  if {$y <= [$box yMin]} { return south }
+  return open
+}

@@ -49,6 +49,12 @@ proc corner_libs {corner} {
 # Modules that keep Yosys's generic ABC pass ahead of cell mapping (a selection pattern
 # each): the units with no failing path in r14, where the pass saves cells
 set generic_abc_modules {sws_mac_lane* sws_writeback*}
+# Modules mapped with ABC's speed script (a selection pattern each). The receiver's header
+# decode runs from w_data, which arrives 3.4 ns into the cycle, through 28 cells to w_ready
+# and the pending flags; it missed by 0.45 to 0.68 ns after the clock tree (trials r19,
+# r20t). Without wires the speed script takes that decode from 2.47 to 2.00 ns, with 24
+# cells fewer (scripts/unit_synth, slow corner).
+set speed_abc_modules {sws_link_rx*}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Repair after placement leaves out buf_1 too: it drives a fanout of 8 over 100 um in
 # 0.4 ns, and its strings made the reset tree 3.5 ns deep and the ECO's 40-buffer chain
@@ -106,6 +112,12 @@ set scan_out_port scan_out
 set scan_equivalents {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 
 # Placement
+# Register stages held together in the timing-driven global placement: name, end register
+# patterns and the density of the held region. The history unit's multiplier stage
+# (coefficient_2 and branch_voltage_2 to product_high_3 and product_low_3) lay over 500 um
+# between the unit's memories and the voltage registers (trial r19), and missed by 0.33 ns
+# routed (r18).
+set held_stages {history_multiplier {u_hist.product_high_3* u_hist.product_low_3*} 0.6}
 # Pack each unit to 70% locally. At 0.60 the injection unit spread over 1.2 mm and its
 # read-add-write loop missed by 0.48 ns at the slow corner.
 set place_density 0.70
@@ -127,6 +139,9 @@ set tree_cluster_diameter 60
 set tree_buffer_distance 100
 set sram_clock_advance 0.5
 set gate_max_sinks 64
+# Longest way round an inner macro (u_vec) that a tree net may take to its loads on the far
+# side before they get a buffer of their own at the macro's corner (um)
+set inner_macro_max_detour 300
 
 # Routing
 set route_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
