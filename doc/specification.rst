@@ -607,6 +607,13 @@ take 786 cells more each in the unit probe for a path that missed by 0.3 ns in r
 writeback unit had no failing path and took 1,330 cells more without the pass in the flow's
 synthesis.
 
+The receiver is mapped with ABC's speed script, the rest with the area script
+(``speed_abc_modules``). Its header decode runs from w_data, which arrives 3.4 ns into the cycle,
+through 28 cells to w_ready and the pending flags, and missed by 0.45 to 0.68 ns after the clock
+tree in trials r19 and r20t. Timed without wires at the slow corner with w_data at 3.4 ns, the
+speed script takes that decode from 2.47 to 2.00 ns, and the unit from 1,181 to 1,197 cells
+(flow synthesis).
+
 The reset net gets its buffer tree at placement from the flow, built like a clock tree
 (``build_reset_tree``): the 4,788 reset pins are split by location into groups of at most 8, each
 driven by a buffer at its centre, and the buffers are grouped again the same way until the port
@@ -633,6 +640,15 @@ path that a launch and a capture register do not share costs 0.1 ns of setup thr
 early and late derates, so the tree is kept as short as the floorplan allows. The clock enters
 on the south edge near the middle of the die, and clock gates with more than 64 registers are split into local
 copies before the tree is built, so that each gated branch stays within its unit.
+
+The tree builder times its nets as straight wires. A net with loads on both sides of u_vec,
+which has rows north and south of it and the die edge on its west, is routed round the macro's
+east end: in r18 such a net (clknet_4_7_0_clk_regs, a buf_8) ran 0.215 pF of wire round u_vec
+and gave 202.67 ps of slew at the typical corner against the limit of 150 ps; a buf_16 in its
+place still gave 171 ps. After the tree is built, the loads of such a net on the far side from
+its driver therefore get a sg13g2_buf_8 of their own at the macro's corner on their side, when
+the way round is longer than 300 um (``buffer_inner_macro_clock_nets``). The buffer splits the
+wire and takes the place of part of its delay. Trial r20t added two such buffers.
 
 
 Floorplan
@@ -701,6 +717,15 @@ operand still passes through two registers from the injection unit to every band
 register (operand_north) and the matrix address register are held in a region at the centre of
 the lanes during global placement. Channels between macros are kept free of cells by
 blockages, and macros on the die edge are placed flush with the core.
+
+The history unit's multiplier stage is held together for the timing-driven pass of global
+placement: the product registers (product_high_3, product_low_3), their fan-in cone back to the
+registers that start the stage (coefficient_2, branch_voltage_2) and those registers, 4,294 cells
+and 46,853 um2, are put in a square region at 60% density centred where the first, untimed pass
+placed them (``held_stages``). The unit lies between its three memories and the voltage
+registers at the east end, and without the region the stage spread over 500 um along that way
+(trial r19); its products missed by 0.33 ns routed in r18 and by 0.996 ns at global route in r19.
+With it, trial r20t read -0.734 ns at global route on the same netlist and floorplan.
 
 The receiver is held during global placement in a square region 240 um wide at the west edge,
 centred on the range of the w_* pins. Its header decode runs from w_data, which arrives 3.4 ns

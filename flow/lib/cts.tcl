@@ -22,10 +22,15 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 attach_sram_clocks
-buffer_inner_macro_clock_nets [dict get $macro_rows inner] [lindex $tree_buffers 0] $inner_macro_max_detour
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# Judge the way round u_vec from legal positions: the tree builder puts some buffers over
+# the macro, and legalization moves them to one side of it
+if {[buffer_inner_macro_clock_nets [dict get $macro_rows inner] [lindex $tree_buffers 0] $inner_macro_max_detour]} {
+  detailed_placement
+}
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

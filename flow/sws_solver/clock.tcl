@@ -226,7 +226,11 @@ proc buffer_inner_macro_clock_nets {wrappers master max_detour_um} {
       if {![llength $far] || $longest <= $max_detour} continue
       set far_side [expr {$driver_side eq "north" ? "south" : "north"}]
       set corner_y [expr {$far_side eq "north" ? [$box yMax] + $halo : [$box yMin] - $halo}]
-      set name clkbuf_[regsub -all {[^A-Za-z0-9_]} $wrapper _]_$count
+      set index $count
+      while {[$block findInst clkbuf_${wrapper}_$index] ne "NULL"} {
+        incr index
+      }
+      set name clkbuf_${wrapper}_$index
       set buffer [odb::dbInst_create $block $cell $name]
       set new_net [odb::dbNet_create $block ${name}_net]
       $new_net setSigType CLOCK
