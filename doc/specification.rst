@@ -725,7 +725,8 @@ and 46,853 um2, are put in a square region at 60% density centred where the firs
 placed them (``held_stages``). The unit lies between its three memories and the voltage
 registers at the east end, and without the region the stage spread over 500 um along that way
 (trial r19); its products missed by 0.33 ns routed in r18 and by 0.996 ns at global route in r19.
-With it, trial r20t read -0.734 ns at global route on the same netlist and floorplan.
+With it, the products read -0.734 ns at global route in trial r20t, on the same netlist and
+floorplan (runs/r20_trials.rst).
 
 The receiver is held during global placement in a square region 240 um wide at the west edge,
 centred on the range of the w_* pins. Its header decode runs from w_data, which arrives 3.4 ns

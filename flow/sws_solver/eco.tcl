@@ -49,6 +49,22 @@ foreach net [[ord::get_db_block] getNets] {
 # the slew limit. The resizer below estimates from Steiner trees and passes nets that the
 # router took round a macro (r16: a u_vec data output at 0.137 pF against 0.064, its
 # register 152 um away behind the macro; r18: 3.0 ns of slew across u_vec).
+# The pin of a timing report in the database. The report prints instance names without the
+# escapes that the database keeps before brackets (u_weight.blend\[19\]$_DFF_PN0_ is printed
+# u_weight.blend[19]$_DFF_PN0_), while a macro's pin keeps its bus index (A_ADDR[2]).
+proc find_reported_pin {block name} {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
 proc buffer_electrical_violations {buffer} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -61,19 +77,19 @@ proc buffer_electrical_violations {buffer} {
     if {[regexp {^max slew} $line]} { set kind slew }
     if {[regexp {^max capacitance} $line]} { set kind capacitance }
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || $kind eq ""} continue
-    set iterm [$block findITerm $name]
+    set iterm [find_reported_pin $block $name]
     if {$iterm eq "NULL"} {
       error "eco: no pin $name"
     }
     set net [[$iterm getNet] getName]
     if {$kind eq "capacitance" || [$iterm isOutputSignal]} {
-      dict set at_driver $net 1
+      dict set at_driver $net $name
     } else {
       dict lappend at_load $net $name
     }
   }
   set count 0
-  foreach net [dict keys $at_driver] {
+  dict for {net reported} $at_driver {
     set driver {}
     foreach iterm [[$block findNet $net] getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -83,7 +99,7 @@ proc buffer_electrical_violations {buffer} {
     }
     lassign [$driver getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell $buffer -net [get_nets $net] -location $location \
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_pins $reported]] -location $location \
       -buffer_name eco_drive_$count -net_name eco_drive_${count}_net
     puts "eco: buffer at $location behind the driver [$driver getName] of $net"
     incr count
@@ -91,9 +107,9 @@ proc buffer_electrical_violations {buffer} {
   dict for {net names} $at_load {
     if {[dict exists $at_driver $net]} continue
     foreach name $names {
-      lassign [[$block findITerm $name] getAvgXY] found x y
+      lassign [[find_reported_pin $block $name] getAvgXY] found x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins [get_pins $name] -location $location \
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] -location $location \
         -buffer_name eco_load_$count -net_name eco_load_${count}_net
       puts "eco: buffer at $location ahead of the load $name on $net"
       incr count
