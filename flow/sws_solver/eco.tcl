@@ -130,8 +130,19 @@ buffer_electrical_violations sg13g2_buf_4
 with_scan_enable_free {
   repair_design
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-remove_buffer_chains
+# Setup repair inserts buffers only when the routed database misses by more than the error of
+# the estimate on the nets that new buffers make. On r20's routed database (-0.081 ns) a
+# rebuffer after u_hist.cell_1538 moved the worst path to another branch of the history
+# multiplier, which rerouting then made 0.23 ns slower: -0.309 ns after the ECO. On r18's
+# (-0.649 ns) the buffering pass took setup to -0.430 ns after rerouting.
+set routed_wns [expr {1e9 * [sta::worst_slack_cmd max]}]
+if {$routed_wns < -$eco_buffering_wns} {
+  puts [format "eco: setup repair with buffering, worst slack %.3f ns" $routed_wns]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  remove_buffer_chains
+} else {
+  puts [format "eco: setup repair by sizing and pin swaps only, worst slack %.3f ns" $routed_wns]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_hold
 remove_buffer_chains
