@@ -135,6 +135,8 @@ with_scan_enable_free {
 # rebuffer after u_hist.cell_1538 moved the worst path to another branch of the history
 # multiplier, which rerouting then made 0.23 ns slower: -0.309 ns after the ECO. On r18's
 # (-0.649 ns) the buffering pass took setup to -0.430 ns after rerouting.
+# The threshold is set here, not in setup.tcl, which every stage reads.
+set eco_buffering_wns 0.25
 set routed_wns [expr {1e9 * [sta::worst_slack_cmd max]}]
 if {$routed_wns < -$eco_buffering_wns} {
   puts [format "eco: setup repair with buffering, worst slack %.3f ns" $routed_wns]

@@ -130,9 +130,6 @@ if {[info exists ::env(FLOW_STAGE)] && [dict exists $stage_setup_margin $::env(F
   set setup_margin [dict get $stage_setup_margin $::env(FLOW_STAGE)]
 }
 set hold_margin 0.05
-# The routed ECO inserts buffers for setup only below this worst slack (ns), the error that
-# new nets brought in run r20 (0.23 ns)
-set eco_buffering_wns 0.25
 
 # Clock tree
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
