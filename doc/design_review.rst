@@ -9,7 +9,8 @@ that second review. A third reading of the plan and the requirements found R9 ag
 matrix-only reload as its case, and found R19 to R21. When LANES changed from 8 to 6, the new schedule was
 reviewed in the same way, with only the requirements, the specification and the interface, and
 findings R22 to R25 come from that review. Findings R26 to R28 come from the first full pass to GDS
-(run r08), where the layout showed faults that the plan had not foreseen. Each finding below gives the failing case they worked through, its
+(run r08), where the layout showed faults that the plan had not foreseen, and R29 from the
+sign-off of run r18. Each finding below gives the failing case they worked through, its
 severity, the fix that the specification now carries, and the test or run that covers it. The
 state column says what has been run so far, and from which run.
 
@@ -96,7 +97,8 @@ state column says what has been run so far, and from which run.
        pins in the routed sign-off run
      - SRAM pins pass in r08 (one-off OpenSTA query with the sign-off SPEF: setup at the inputs
        +0.210 ns, reads +0.797 ns, hold +0.014 ns). Cell count open: 53,535 synthesized and
-       60,318 placed with 6 lanes (run r18) against about 33,000
+       60,318 placed with 6 lanes (run r18), and 53,551 and 60,468 in run r20, against about
+       33,000
    * - R8
      - A marker packet with a gap made the later source words parse as headers.
      - medium
@@ -293,3 +295,15 @@ state column says what has been run so far, and from which run.
        when total negative slack improves and the worst slack loses at most 25 ps. In r18 it
        took setup from -0.649 to -0.430 ns, TNS from -90.1 to -3.2 ns and the slew misses
        from 4 to 0. Setup stays open at -0.430 ns
+   * - R29
+     - A clock tree net with loads on both sides of u_vec, the macro with cell rows north and
+       south of it and the die edge on its west, is routed round the macro's east end, which
+       the tree builder does not see. In r18 clknet_4_7_0_clk_regs ran 0.215 pF of wire that
+       way: 202.67 ps of clock slew at the typical corner against 150 at two pins.
+     - medium
+     - After the tree is built and legalized, the loads on the far side of u_vec from their
+       driver get a buffer of their own at the macro's corner when the way round is longer
+       than 300 um (specification, Clock tree).
+     - signoff clocks (clock-pin slew at the typical corner) on the routed database
+     - passes: r20's tree buffered 11 such nets, and sign-off's clocks check found nothing over
+       the limit under the pending row on r20's routed database (run record r20)

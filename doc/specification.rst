@@ -593,7 +593,12 @@ otherwise the routed database goes on to the final stage unchanged. The toleranc
 coupling that rerouting changes on paths the ECO does not touch: in r16 the ECO halved the total
 negative slack and cleared every capacitance miss, while the one path it cannot repair moved by
 12 ps. r11's ECO, which took the worst slack from -2.171 to -4.706 ns, and r14's, which made
-both figures worse, are rejected by the rule.
+both figures worse, are rejected by the rule. Setup repair in the ECO inserts buffers only when
+the routed database misses by more than 0.25 ns; otherwise it sizes cells and swaps pins. New
+buffers make new nets, which the ECO estimates from Steiner trees until it reroutes them: on
+r20's routed database (-0.081 ns) a rebuffer in the history multiplier moved the worst path to
+another branch of the same cone, which rerouting made 0.23 ns slower (-0.309 ns after the ECO,
+rejected), while on r18's (-0.649 ns) the buffering pass took setup to -0.430 ns.
 
 Synthesis maps the units without Yosys's generic ABC pass (``synth -noabc``), so that the
 Kogge-Stone carry chains reach the cell mapper as built. That pass re-maps each unit's logic

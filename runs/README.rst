@@ -214,3 +214,34 @@ last full sign-off run, written by ``signoff run --record``.
      - not run
      - 60,383 (placement)
      - 854,325 (placement)
+   * - r20_trials (r20c)
+     - 226bfe3
+     - global route (trial from r19's placement: tree nets round u_vec)
+     - -1.013
+     - -63.4
+     - +0.051
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - r20_trials (r20t)
+     - 226bfe3
+     - global route (trial from r18's floorplan: history multiplier region and tree nets)
+     - -0.844
+     - -43.6
+     - +0.052
+     - 0
+     - not run
+     - 63,926 instances (global route)
+     - not counted
+   * - r20_run
+     - 226bfe3
+     - detailed route, extracted with sign-off's rules (ECO's third start ended by a machine
+       shutdown; no sign-off of an ECO'd database)
+     - -0.081
+     - -0.4
+     - +0.026
+     - 0
+     - 0 router violations
+     - 60,468 (placement)
+     - not counted
