@@ -55,9 +55,35 @@ each made at a cause read from r14's sign-off and the probes of runs r16 to r19:
      - the platform's fill rules left every metal and Activ under the kit's density minimum
      - density passes on every layer the block owns (integration notes, Density)
 
-r18 still puts hold delay cells on the w_data and w_valid nets after the clock tree, ahead of
-the receiver's header decode. Commit 53db347 gives the registers that capture those ports a
-buffer of their own (trial r19), which no full run has used yet.
+Runs r20 and r21 add these changes, each made at a cause read from r18's sign-off and the
+trials r19 and r20 (runs/r19_port_registers.rst, runs/r20_trials.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Effect
+   * - the registers that capture w_valid and w_data get a buffer of their own at placement
+     - hold repair put 0.69 ns delay cells on 21 port nets ahead of every load, the header
+       decode included (r18's worst path)
+     - -0.452 against -1.315 ns after the tree (trial r19)
+   * - the history multiplier stage held in a square region at 60% density during the
+       timing-driven global placement
+     - the stage from coefficient_2 to the product registers spanned about 500 um (r19)
+     - history products -0.734 against -0.996 ns at global route (trial r20t)
+   * - tree nets with loads on both sides of u_vec buffered at the macro's corner after
+       legalization (finding R29)
+     - a tree net routed round u_vec, 202.67 ps of clock slew at the typical corner (r18)
+     - 11 nets buffered in r20; sign-off's clocks check found no pin over at the typical corner
+       on r20's routed database
+   * - the receiver mapped with ABC's speed script
+     - 28 cells of logic from w_data to w_ready (3.83 ns at the slow corner)
+     - 5.398 against 5.868 ns without wires, 16 cells more
+   * - the ECO inserts setup buffers only when the routed database misses by more than 0.25 ns
+     - on r20's routed database (-0.081 ns) a rebuffer moved the worst path to a branch that
+       rerouting made 0.23 ns slower (-0.309 ns, rejected)
+     - see run r21
 
 Floorplan
 ---------
