@@ -30,7 +30,8 @@ CTS_INPUTS := $(FLOW_OUT)/5_place.odb flow/lib/cts.tcl $(FLOW_LIB) $(FLOW_BLOCK_
 GRT_INPUTS := $(FLOW_OUT)/6_cts.odb flow/lib/grt.tcl $(FLOW_LIB)
 ROUTE_INPUTS := $(FLOW_OUT)/7_grt.odb flow/lib/route.tcl $(FLOW_LIB)
 ECO_INPUTS := $(FLOW_OUT)/8_route.odb flow/lib/extract.tcl $(FLOW_BLOCK_DIR)/eco.tcl $(FLOW_LIB)
-FINAL_INPUTS := $(FLOW_OUT)/8_eco.odb flow/lib/final.tcl $(FLOW_BLOCK_DIR)/fill.tcl $(FLOW_LIB)
+ECO_END_INPUTS := $(FLOW_OUT)/8_eco.odb $(FLOW_BLOCK_DIR)/eco_end.tcl $(FLOW_LIB)
+FINAL_INPUTS := $(FLOW_OUT)/8_eco_end.odb flow/lib/final.tcl $(FLOW_BLOCK_DIR)/fill.tcl $(FLOW_LIB)
 GDS_INPUTS := $(FLOW_OUT)/9_final.def flow/lib/gds.py $(FLOW_BLOCK_DIR)/setup.tcl
 
 # Run one OpenROAD stage with its log
@@ -43,7 +44,7 @@ define flow_stage
 	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds views eco flow-ci flow-ci-checks flow-ci-fault check-floorplan check-floorplan-grt check-floorplan-fault flow-force
+.PHONY: synth floorplan pdn gpl place cts grt route final gds views eco eco-end flow-ci flow-ci-checks flow-ci-fault check-floorplan check-floorplan-grt check-floorplan-fault flow-force
 flow-force:
 
 $(FLOW_STAMPS)/synth.sha: flow-force
@@ -64,7 +65,9 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_OUT)/7_grt.odb flow-force
 	@$(PYTHON) flow/stamp.py $@ $(ROUTE_INPUTS)
 $(FLOW_STAMPS)/eco.sha: $(FLOW_OUT)/8_route.odb flow-force
 	@$(PYTHON) flow/stamp.py $@ $(ECO_INPUTS)
-$(FLOW_STAMPS)/final.sha: $(FLOW_OUT)/8_eco.odb flow-force
+$(FLOW_STAMPS)/eco_end.sha: $(FLOW_OUT)/8_eco.odb flow-force
+	@$(PYTHON) flow/stamp.py $@ $(ECO_END_INPUTS)
+$(FLOW_STAMPS)/final.sha: $(FLOW_OUT)/8_eco_end.odb flow-force
 	@$(PYTHON) flow/stamp.py $@ $(FINAL_INPUTS)
 $(FLOW_STAMPS)/gds.sha: $(FLOW_OUT)/9_final.def flow-force
 	@$(PYTHON) flow/stamp.py $@ $(GDS_INPUTS)
@@ -112,6 +115,16 @@ $(FLOW_OUT)/8_eco.odb: $(FLOW_STAMPS)/eco.sha
 	touch $@; \
 	echo "flow: eco done in $$(( $$(date +%s) - start )) s"
 	@cat $(FLOW_REPORTS)/8_eco_before.slack.txt $(FLOW_REPORTS)/8_eco_after.slack.txt
+# The endpoint ECO; a rejected one copies the timing ECO's database, so the output is touched
+$(FLOW_OUT)/8_eco_end.odb: $(FLOW_STAMPS)/eco_end.sha
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "flow: eco_end started"
+	@start=$$(date +%s); \
+	if ! FLOW_STAGE=eco_end FLOW_LIB_DIR=flow/lib $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(FLOW_BLOCK_DIR)/eco_end.tcl > $(FLOW_LOGS)/eco_end.log 2>&1; then \
+	  tail -n 30 $(FLOW_LOGS)/eco_end.log; echo "flow: eco_end failed, see $(FLOW_LOGS)/eco_end.log"; exit 1; fi; \
+	touch $@; \
+	echo "flow: eco_end done in $$(( $$(date +%s) - start )) s"
+	@grep "^eco_end:" $(FLOW_LOGS)/eco_end.log | grep -v "^eco_end: endpoint" | tail -n 12
 $(FLOW_OUT)/9_final.odb $(FLOW_OUT)/9_final.def: $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 $(FLOW_OUT)/$(FLOW_DESIGN).gds: $(FLOW_STAMPS)/gds.sha
@@ -128,6 +141,7 @@ cts: $(FLOW_OUT)/6_cts.odb
 grt: $(FLOW_OUT)/7_grt.odb
 route: $(FLOW_OUT)/8_route.odb
 eco: $(FLOW_OUT)/8_eco.odb
+eco-end: $(FLOW_OUT)/8_eco_end.odb
 final: $(FLOW_OUT)/9_final.odb
 gds: $(FLOW_OUT)/$(FLOW_DESIGN).gds
 

@@ -1,7 +1,7 @@
 # Final stage: metal fill, extraction, reports and views
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 8_eco
+load_stage 8_eco_end
 
 # Fill every metal the block owns by the block's own rules. TopMetal2 belongs to the
 # chip's supply grid, so it gets none.
