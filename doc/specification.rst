@@ -600,6 +600,23 @@ r20's routed database (-0.081 ns) a rebuffer in the history multiplier moved the
 another branch of the same cone, which rerouting made 0.23 ns slower (-0.309 ns after the ECO,
 rejected), while on r18's (-0.649 ns) the buffering pass took setup to -0.430 ns.
 
+An endpoint ECO follows on the database that the timing ECO gives (``eco_end.tcl``), timed
+from that database's own extraction. Each endpoint that still fails and whose D pin slews over
+0.3 ns gets a sg13g2_buf_4 at its driver, so that the driving gate sees only the buffer and the
+buffer drives the wire to the register; then cells are sized and pins swapped, hold is
+repaired, and the changed nets are rerouted. A slow edge at D costs twice: in the weak gate
+that drives the wire, and in the scan flop's setup time, which at the slow corner is 0.468 ns
+at 0.470 ns of slew against 0.367 ns at 0.109 ns (the two endpoints below). The limit of
+0.3 ns lies above the D slews of the other endpoints within 50 ps of failing in r21 (0.05 to
+0.20 ns), whose paths are bound by logic, not by a wire. The result is kept by the timing ECO's rule, and only if no
+pin is newly over a slew, capacitance or fanout limit, the router reports no violation and no
+net breaks the antenna rule; otherwise the timing ECO's database goes on. In run r21 the timing
+ECO left u_hist.product_low_3[30] at -0.048 ns, behind an xnor2_1 (the kit's only size of it)
+driving 0.033 pF of wire, and MAC lane 0's product[34] at -0.004 ns. The endpoint ECO
+buffered the first and sized seven cells: +0.004 ns after rerouting (run record r22). Its
+resizer read -0.048 ns before rerouting, because the driver's net keeps its extracted wire to
+the register until it is rerouted; the figure that decides is the extraction after it.
+
 Synthesis maps the units without Yosys's generic ABC pass (``synth -noabc``), so that the
 Kogge-Stone carry chains reach the cell mapper as built. That pass re-maps each unit's logic
 before cell mapping and turned the carry chains into ripple chains: the routed injection loop of

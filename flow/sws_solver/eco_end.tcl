@@ -17,9 +17,10 @@ load_stage 8_eco
 set_dont_use $repair_dont_use
 set setup_margin [dict get $stage_setup_margin eco]
 
-# A D pin slewing over 0.3 ns costs the scan flop more setup time than a buffer's delay:
-# sg13g2_sdfrbpq_1 at the slow corner needs 0.468 ns at 0.470 ns of slew (the path above)
-# and 0.25 to 0.30 ns at 0.1 ns, while a buf_4 next to its driver adds about 0.15 ns.
+# A slow edge at D costs twice: in the weak gate that drives the wire, and in the setup time
+# of sg13g2_sdfrbpq_1, 0.468 ns at 0.470 ns of slew against 0.367 ns at 0.109 ns at the slow
+# corner (the two endpoints above). The limit lies above the D slews of the other endpoints
+# within 50 ps of failing in r21 (0.05 to 0.20 ns), whose paths are bound by logic.
 set end_slew_limit 0.3
 set end_buffer sg13g2_buf_4
 
