@@ -97,8 +97,8 @@ state column says what has been run so far, and from which run.
        pins in the routed sign-off run
      - SRAM pins pass in r08 (one-off OpenSTA query with the sign-off SPEF: setup at the inputs
        +0.210 ns, reads +0.797 ns, hold +0.014 ns). Cell count open: 53,535 synthesized and
-       60,318 placed with 6 lanes (run r18), and 53,551 and 60,468 in run r20, against about
-       33,000
+       60,318 placed with 6 lanes (run r18), and 53,551 and 60,468 in runs r20 and r21, against
+       about 33,000
    * - R8
      - A marker packet with a gap made the later source words parse as headers.
      - medium
@@ -260,7 +260,7 @@ state column says what has been run so far, and from which run.
        that the requirements allow.
      - the cell counts by unit at synthesis and placement in the specification
      - passes: the specification gives 53,535 synthesized and 60,318 placed cells by unit
-       group (run r18)
+       group (run r18); runs r20 and r21 count 53,551 and 60,468
    * - R26
      - Global placement put 2,602 of lane 6's 2,816 cells south of u_mtx2, which sat in the
        middle macro row with cell rows on both sides, and setup missed by 2.615 ns (r08).
@@ -271,7 +271,8 @@ state column says what has been run so far, and from which run.
        fail on the arrangement without regions and on a planted fault), in CI at global
        placement, and ``make check-floorplan-grt`` at global route
      - passes: all 6 lanes inside their bands at global placement and in the final database of
-       the release run r14 and of run r18 (``runs/r18/check_floorplan.txt``), and in CI
+       the release run r14, of run r18 (``runs/r18/check_floorplan.txt``) and of run r22
+       (``runs/r22/check_floorplan.txt``), and in CI
    * - R27
      - The flow's extraction was about 12% kinder than sign-off's at the slow corner (r08: WNS
        -2.058 against -2.615 ns), so repair stopped short.
@@ -281,7 +282,8 @@ state column says what has been run so far, and from which run.
      - the flow's extraction of r08's routed database against sign-off's figures
      - passes: equal within 1 ps on r08's database (WNS -2.615 ns, ``segment_loop`` -0.059 ns,
        hold -0.008 ns), and equal to the picosecond in r14 (setup -1.844 ns, recovery
-       -0.124 ns in the flow and at sign-off)
+       -0.124 ns in the flow and at sign-off), r21 (setup -0.048 ns) and r22 (+0.004 ns in the
+       flow, +0.0036 ns at sign-off)
    * - R28
      - The routed ECO stopped in the resizer (RSZ-0074, then a crash in the global router), so
        no violation could be repaired after routing.
@@ -294,7 +296,10 @@ state column says what has been run so far, and from which run.
        buffers the nets over a slew or capacitance limit, removes rebuffer chains, and is kept
        when total negative slack improves and the worst slack loses at most 25 ps. In r18 it
        took setup from -0.649 to -0.430 ns, TNS from -90.1 to -3.2 ns and the slew misses
-       from 4 to 0. Setup stays open at -0.430 ns
+       from 4 to 0. In r21 it sized cells only (the routed database missed by less than
+       0.25 ns): -0.081 to -0.048 ns, 20 slew and 4 capacitance misses to none. The endpoint
+       ECO that follows it took r22 to +0.004 ns, and sign-off's setup check passes at
+       +0.0036 ns (run records r21 and r22)
    * - R29
      - A clock tree net with loads on both sides of u_vec, the macro with cell rows north and
        south of it and the die edge on its west, is routed round the macro's east end, which
@@ -305,5 +310,6 @@ state column says what has been run so far, and from which run.
        driver get a buffer of their own at the macro's corner when the way round is longer
        than 300 um (specification, Clock tree).
      - signoff clocks (clock-pin slew at the typical corner) on the routed database
-     - passes: r20's tree buffered 11 such nets, and sign-off's clocks check found nothing over
-       the limit under the pending row on r20's routed database (run record r20)
+     - passes: r20's and r21's trees buffered 11 such nets; sign-off's clocks check found no
+       clock pin over the limit at the typical corner on r20's routed database, on r21's and on
+       r22's final databases (run records r20 to r22)

@@ -10,10 +10,11 @@ on a typical-only SRAM view are marked as estimates.
 
 .. figure:: images/placement.png
 
-   Final placement of run r18, cells coloured by unit: MAC lanes red, writeback orange, injection
+   Final placement of run r22, cells coloured by unit: MAC lanes red, writeback orange, injection
    green, weighting cyan, segment loop purple, history pink, on-time extractor olive, receiver
-   blue, SRAM macros dark grey. The rest of this report describes release 1.0 (run r14) unless
-   a section names r18.
+   blue, SRAM macros dark grey. The history multiplier stage is the pink square east of the
+   injection unit. The rest of this report describes release 1.0 (run r14) unless a section
+   names a later run.
 
 Since release 1.0
 -----------------
@@ -55,8 +56,8 @@ each made at a cause read from r14's sign-off and the probes of runs r16 to r19:
      - the platform's fill rules left every metal and Activ under the kit's density minimum
      - density passes on every layer the block owns (integration notes, Density)
 
-Runs r20 and r21 add these changes, each made at a cause read from r18's sign-off and the
-trials r19 and r20 (runs/r19_port_registers.rst, runs/r20_trials.rst):
+Runs r20 to r22 add these changes, each made at a cause read from r18's sign-off, the trials
+r19 and r20 (runs/r19_port_registers.rst, runs/r20_trials.rst) and r21's timing ECO:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +84,13 @@ trials r19 and r20 (runs/r19_port_registers.rst, runs/r20_trials.rst):
    * - the ECO inserts setup buffers only when the routed database misses by more than 0.25 ns
      - on r20's routed database (-0.081 ns) a rebuffer moved the worst path to a branch that
        rerouting made 0.23 ns slower (-0.309 ns, rejected)
-     - see run r21
+     - r21: -0.081 to -0.048 ns, TNS -0.427 to -0.052 ns, 24 slew and capacitance misses to
+       none
+   * - the endpoint ECO: a failing endpoint whose D pin slews over 0.3 ns gets a buffer at its
+       driver, then sizing with the extracted parasitics and a reroute
+     - an xnor2_1 (the kit's only size) drove 0.033 pF of wire to u_hist.product_low_3[30],
+       0.470 ns of slew and 0.468 ns of setup time (r21)
+     - r22: -0.048 to +0.004 ns in the flow, +0.0036 ns at sign-off
 
 Floorplan
 ---------

@@ -5,11 +5,11 @@ Integration notes
 its east side. It is one flat hardened block with seven SRAM macros inside, clocked by the chip's
 only clock, ``clk``.
 
-These notes go with release 1.0 (run r14) and its views, except the section on density, which
-describes the present fill. The present flow (run r18) has the same ports, pin edges, budgets
-and supply straps, but a larger outline, 1,861.68 x 1,164.24 um against 1,832.88 x 1,145.34 um
-in release 1.0, and its views have not been written yet. Plan the chip's floorplan for the
-larger outline.
+These notes go with run r22 (commit f8eeeb8) and its views, written by ``make views`` from
+r22's final database and read back by ``make views-check`` (12 of 12, ``runs/r22/views_check.txt``).
+Where a section gives release 1.0's figures (run r14), it says so. Against release 1.0 the ports,
+pin edges, budgets and supply straps are the same, but the outline is larger, 1,861.68 x
+1,164.24 um against 1,832.88 x 1,145.34 um. Plan the chip's floorplan for the larger outline.
 
 Ports and budgets
 -----------------
@@ -97,7 +97,8 @@ block's own tree inside the arc. The pin carries the tree as ``min_clock_tree_pa
 clock pin. Time the models with the clock propagated. With an ideal clock, OpenSTA takes the
 block's tree back out of the arcs, as it does for any macro with such arcs.
 
-.. list-table:: Clock and link arcs of the r14 timing models (rising edges)
+.. list-table:: Clock and link arcs of the r22 timing models (rising edges; setup, hold and
+   clk to e_data[0] as ``make views-check`` times them with the clock propagated)
    :header-rows: 1
 
    * - Arc
@@ -105,25 +106,30 @@ block's tree back out of the arcs, as it does for any macro with such arcs.
      - Typical (ns)
      - Fast (ns)
    * - ``min_clock_tree_path`` at ``clk``, the early SRAM clock pins
-     - 1.506
-     - 0.952
-     - 0.647
+     - 1.477
+     - 0.932
+     - 0.634
    * - ``max_clock_tree_path`` at ``clk``
-     - 2.379
-     - 1.513
-     - 1.034
+     - 2.597
+     - 1.647
+     - 1.111
    * - setup at w_data[0]
-     - 2.061
-     - 1.229
-     - 0.769
+     - 0.521
+     - 0.279
+     - 0.134
    * - hold at w_data[0]
-     - 1.680
-     - 1.070
-     - 0.738
+     - 1.564
+     - 0.988
+     - 0.694
    * - ``clk`` to e_data[0]
-     - 2.702
-     - 1.702
-     - 1.147
+     - 2.594
+     - 1.639
+     - 1.104
+
+In release 1.0 (r14) the same arcs were 1.506 and 2.379 ns (tree), 2.061 ns (setup), 1.680 ns
+(hold) and 2.702 ns (clk to e_data[0]) at the slow corner. Since run r20 the registers that
+capture w_data and w_valid sit on a buffer of their own (trial r19); the cause of the smaller
+setup arc was not traced further.
 
 Because of the internal tree, the input arcs have large hold values and the outputs change late.
 Both fit the budgets as soon as the chip's registers on the links are clocked in phase with the

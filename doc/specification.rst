@@ -783,7 +783,7 @@ Cell count
 ----------
 
 The plan sized the block at about 36,000 placed cells with 8 lanes, about 32,000 with 6, from
-the budgets below. The table gives the frozen 6-lane RTL as synthesized and as placed in run r18,
+the budgets below. The table gives the frozen 6-lane RTL as synthesized and as placed in run r21,
 so the block's planned size is the measured one: about 60,000 placed cells, 83% over the stated
 size of about 33,000. Against release 1.0 (r14: 48,177 synthesized, 54,365 placed), synthesis
 without the generic ABC pass adds 5,358 cells, most of them in the injection, weighting,
@@ -792,9 +792,10 @@ group except the receiver side is over its budget. The lanes hold their register
 but each lane's 18 x 18 multiplier and 40-bit accumulator take about 2,800 cells against the
 2,000 budgeted. The writeback, injection and history units are about twice their budget,
 because their adders and saturation work on 32 to 40 bits per word and their register banks
-are muxed-D scan flip-flops.
+are muxed-D scan flip-flops. The receiver side grew by 16 cells at synthesis from run r18 to
+r21, with its speed map (see Timing budget); the other groups are unchanged.
 
-.. list-table:: Cells by unit group, run r18 (standard cells, without fill, taps and decap)
+.. list-table:: Cells by unit group, run r21 (standard cells, without fill, taps and decap)
    :header-rows: 1
 
    * - Unit group
@@ -815,8 +816,8 @@ are muxed-D scan flip-flops.
      - 16,860
    * - receiver, sequencer, extractor, transmitter
      - 3,500
-     - 4,147
-     - 3,918
+     - 4,163
+     - 3,870
    * - SRAM wrappers (capture registers and their buffers)
      - not budgeted
      - 300
@@ -824,11 +825,11 @@ are muxed-D scan flip-flops.
    * - clock, scan-enable and reset trees, timing repair, ties, port buffers
      - 3,200
      - 273
-     - 9,390
+     - 9,588
    * - total
      - about 32,000
-     - 53,535
-     - 60,318
+     - 53,551
+     - 60,468
 
 RTL freeze
 ----------

@@ -245,3 +245,23 @@ last full sign-off run, written by ``signoff run --record``.
      - 0 router violations
      - 60,468 (placement)
      - not counted
+   * - r21_run
+     - 226bfe3
+     - sign-off of the final database, SIGNOFF OPEN (setup on its pending row)
+     - -0.048
+     - -0.1
+     - +0.050
+     - 0
+     - clean (sign-off)
+     - 60,468 (placement)
+     - 857,149 (placement)
+   * - r22_run
+     - 226bfe3
+     - sign-off of the final database after the endpoint ECO, SIGNOFF PASS
+     - +0.004
+     - 0
+     - +0.051
+     - 0
+     - clean (sign-off)
+     - 64,110
+     - 939,010

@@ -7,62 +7,68 @@ freewheeling legs through their sub-step segments, solves a 24-node network with
 inverse matrix on 6 MAC lanes in four passes, and sends the 24 node voltages east, the last word
 exactly 170 cycles after the marker. It is one flat block with seven SRAM macros.
 
-![Routed block of run r18](doc/images/routed.png)
+![Routed block of run r22](doc/images/routed.png)
 
-The picture shows the routed GDS of run r18 with its fill: matrix macros at the north-east and
-south-east corners, the history, vector, edge and parameter macros on the west side. The fill
-on Metal1 to TopMetal1 covers most of the core. The placement by unit is in the implementation report.
+The picture shows the routed GDS of run r22 with its fill: the history macro and two matrix
+macros in the north row, the edge and parameter macros and the third matrix macro in the south
+row, and the vector macro alone on the west edge. The fill on Metal1 to TopMetal1 covers most of the core. The placement by unit is in
+the implementation report.
 
 ## Status
 
-The design is **not signed off**. The last full run is r18: `make signoff` in a clean checkout
-with an empty build folder, on branch `r18` (commit f41cd7f). That branch is main up to commit
-e0752e0, plus the ECO's driver-buffer fix (c5f60ff on main) and the pending list; each stage ran
-from the committed inputs it reads (run record r18). Its sign-off verdict is
-SIGNOFF FAIL: 26 checks passed, setup is open on its pending row, and the clocks check failed on two clock pins over the slew limit at the typical corner, whose pending row was added while the run was under way (see Open). Setup misses by 0.431 ns at 25 endpoints: the worst is a receiver input path
-that carries a hold delay cell, then the history unit's multiplier. Reset recovery, hold, slew,
-capacitance, antennas, DRC, LVS and the `segment_loop` group pass. The own checks, run by the same `make signoff`, pass: the scan shift through all 8 chains, the four-state reset run, the `segment_loop` slack, the block figures and the latency table. `make signoff` exits with status 1 on the FAIL verdict.
+The design is **signed off**: `make signoff` gave **SIGNOFF PASS** (28 checks passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record) on run r22 at commit f8eeeb8, and
+the own checks of the same `make signoff` pass. How r22 was built (run records r21 and r22):
 
-Main has one flow change after r18 that no full run has used yet: the registers that capture
-w_valid and w_data get a buffer of their own at placement, so that hold repair no longer delays
-the header decode (commit 53db347, trial r19: -0.452 ns after the clock tree against -1.315 in
-r18).
+- Run r21 is `make gds` from an empty build folder in a clean checkout of commit 8392684. It
+  repeats r20's flow and ends with the timing ECO at -0.048 ns (2 endpoints).
+- Run r22 takes a copy of r21's build folder in a clean checkout at commit 5255dcf, which adds
+  the endpoint ECO stage. The content stamps found every stage up to the timing ECO unchanged,
+  since none of their inputs changed, and `make gds` ran the endpoint ECO (-0.048 to +0.004
+  ns), the final stage and the GDS. At f8eeeb8 (the pending list without the setup row),
+  `make signoff NUM_CORES=7` found every stage unchanged and ran the sign-off and the own checks.
 
-Release 1.0 (tag `v1.0`, commit 35e6aa9, run r14) is the hand-off so far, with its views. Main
-has moved on from it: synthesis keeps the carry chains, the outline is 1,861.68 x 1,164.24 um
-instead of 1,832.88 x 1,145.34, and the GDS carries the block's own fill. The RTL is the same,
-frozen at commit 226bfe3 (6 lanes).
+So every stage ran from committed inputs, but no single `make signoff` from an empty build
+folder at f8eeeb8 has been run; it would repeat r21's stages and r22's. Later commits on main
+change documents and records, and one comment in `flow/sws_solver/eco_end.tcl` (commit
+fd675da); a `make` there would therefore run the endpoint ECO again with the same commands.
+
+The views of r22 were written by `make views` and read back by `make views-check` (12 of 12,
+`runs/r22/views_check.txt`). No release tag marks r22 yet; release 1.0 (tag `v1.0`, commit
+35e6aa9, run r14) is the last tagged hand-off, on the smaller outline of 1,832.88 x 1,145.34 um.
 
 ## Targets and results
 
-All figures come from run r18 (branch `r18`, commit f41cd7f, RTL 226bfe3): the sign-off run
+All figures come from run r22 (commit f8eeeb8, RTL 226bfe3): the sign-off run
 (`build/signoff/full`) and the own checks on the final database, unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | -0.431 ns, 25 of 10,190 endpoints, TNS -3.219 ns | sign-off |
-| Hold at the slow and fast corners, both modes | 0 or better | passes, worst +0.049 ns (fast corner) | sign-off |
-| Reset recovery, slow corner | 0 or better | +0.314 ns | sign-off |
-| `segment_loop` path group, slow corner | positive slack | +1.126 ns, 0 of 98 endpoints failing | `make loop-slack` |
-| Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in every bench run and in all gate-level runs on the final netlist | sign-off bench and gatesim |
+| Setup at 7.5 ns, slow corner, 5% OCV, 250 ps, sign-off parasitics | WNS 0 or better | +0.0036 ns (u_hist.coefficient_2[1] to product_low_3[27]), 0 of 10,190 endpoints failing | sign-off |
+| Hold at the slow, typical and fast corners, both modes | 0 or better | passes, worst +0.0505 ns (fast corner) | sign-off |
+| Reset recovery, slow corner | 0 or better | +0.200 ns | sign-off |
+| `segment_loop` path group, slow corner | positive slack | +1.175 ns, 0 of 98 endpoints failing | `make loop-slack` |
+| Latency, marker to last frame word | at most 192 cycles, the same in every run | 170 cycles in every bench run and in all gate-level runs on the final netlist; 1,645 frames of 170 cycles in the latency table | sign-off bench and gatesim, `make latency-table` |
 | Throughput, sustained workload | one step every 200 cycles | 200 cycles | sign-off bench |
-| Standard cells as placed | about 33,000 | 60,318 placed, 53,535 synthesized | flow reports |
+| Standard cells as placed | about 33,000 (the locked limits: 66,000 planned) | 60,468 placed, 53,551 synthesized; sign-off counts 50,263 without buffers and ties | flow reports, sign-off size |
 | Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,861.68 x 1,164.24 um (2.167 mm2, 1.599:1), 54.0% | flow reports, sign-off |
-| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database (`runs/r18/check_floorplan.txt`) | `scripts/check_floorplan.py` |
-| Routing | no overflow, no violation | no global-route overflow (31.90%), 0 detailed-route violations | flow, sign-off |
+| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database (`runs/r22/check_floorplan.txt`) | `scripts/check_floorplan.py` |
+| Routing | no overflow, no violation | no global-route overflow (32.06%), 0 router violations | flow, sign-off |
 | Antennas | none | none | sign-off |
-| Slew and capacitance | Liberty and SDC limits | no pin over (worst capacitance u_vec.u_ram/A_DOUT[10], 63.79 fF against 64); clock slew at the typical corner 202.67 ps against 150 at 2 clock pins (clocks check) | sign-off |
-| Static IR drop | 3% on each rail | 0.109% on VDD and 0.080% on VSS | sign-off |
-| Power, typical corner (estimate) | reported | 40.19 mW | sign-off |
-| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean, with the fill (862 rules, 3,712 s) | sign-off |
-| LVS (SRAMs as the kit's black boxes) | clean | clean | sign-off |
-| Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, clock tree and port skew, gate-level runs) | pass | pass | sign-off |
-| Coverage | 90% of lines and branches | 100% of lines and branches | sign-off |
+| Slew and capacitance | Liberty and SDC limits | no pin over; worst slew u_seg.g_slot[0].u_gate.u_cell/GATE 2.447 ns against 2.507, worst capacitance u_vec.u_ram/A_DOUT[19] 57.37 fF against 64 (slow corner) | sign-off |
+| Clock slew at the typical corner | 150 ps | 135.84 ps, 0 of 4,788 pins over | sign-off clocks |
+| Port register skew | 0.5 ns (func), 1.2 ns (shift) | 0.475 ns at the slow corner (u_seq.cycle[3]) | sign-off clocks |
+| Static IR drop | 3% on each rail | 0.076% on VDD and 0.055% on VSS | sign-off |
+| Power, typical corner (estimate) | reported | 39.97 mW | sign-off |
+| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean, with the fill (862 rules, 3,893 s on 7 threads) | sign-off |
+| LVS (SRAMs as the kit's black boxes) | clean | clean (139,114 instances, 64,428 nets, 94 ports) | sign-off |
+| Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, gate-level runs, goals) | pass | pass | sign-off |
+| Coverage | 90% of lines and branches | 100% of lines (547) and branches (258) | sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
 | Scan shift, four-state reset, latency table | pass | pass: 8 chains of 598 or 599 flip-flops shift through, no control output unknown after reset, 1,645 frames of 170 cycles | `make own-checks` |
-| Clock insertion and register skew, slow corner | reported | 2.117 to 2.561 ns, skew 0.444 ns; SRAM clock pins 0.55 to 0.65 ns ahead of the register mean (`runs/r18/block_figures.txt`) | `make block-figures` |
-| Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | passes on every layer the block owns (Activ 36.81%, Metal1 to Metal5 35.45% to 51.92%, TopMetal1 40.59%); TM2.c fails, TopMetal2 is the chip's | kit deck, density only |
-| Hand-off views | each read back by its consumer | 12 of 12 for release 1.0 (r14); not yet written for r18 | `make views-check` |
+| Clock insertion and register skew, slow corner | reported | insertion 2.128 to 2.864 ns, register skew 0.737 ns (r18: 2.117 to 2.561 ns, 0.444 ns); SRAM clock pins 0.35 to 0.68 ns ahead of the register mean (`runs/r22/block_figures.txt`) | `make block-figures` |
+| Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | not run on r22's GDS; on r18's, with the same fill rules, every layer the block owns passes (integration notes, Density) | kit deck, density only |
+| Hand-off views | each read back by its consumer | 12 of 12 (`runs/r22/views_check.txt`) | `make views-check` |
 
 ## Closed and open
 
@@ -73,25 +79,31 @@ Closed:
   the interface (findings R22 to R25). Bench, coverage and mutants pass.
 - The floorplan that holds each lane at its matrix macro, and the CI check that fails when a
   lane cell leaves its band.
-- The flow's parasitics equal sign-off's at every stage, and the repair margins are derived in
+- The flow's parasitics equal sign-off's at every stage (r21: -0.048 ns in the flow and
+  -0.047827 ns at sign-off; r22: +0.004 and +0.0036 ns), and the repair margins are derived in
   the specification.
-- The routed ECO stage runs in the chain to GDS. It buffers the nets that the extraction finds
-  over a slew or capacitance limit, repairs setup and hold, and is kept when the total negative
-  slack improves and the worst slack loses at most 25 ps (r18: WNS -0.649 to -0.430 ns, TNS
-  -90.1 to -3.2 ns, slew 4 to 0 pins).
-- Reset recovery, slew and capacitance (r18), the `segment_loop` group, antennas and hold.
-- Metal and Activ density by the kit's rules on every layer the block owns (integration notes,
-  Density).
+- The routed ECO stages run in the chain to GDS: the timing ECO (electrical buffering, then
+  setup repair by sizing when the routed database misses by less than 0.25 ns, hold repair,
+  reroute; r21: -0.081 to -0.048 ns, 24 electrical misses to none) and the endpoint ECO
+  (r22: -0.048 to +0.004 ns).
+- Setup, hold, recovery, slew, capacitance, clock slew at the typical corner, antennas, the
+  `segment_loop` group, DRC, LVS and IR drop: all pass at sign-off (r22).
+- Metal and Activ density by the kit's rules on every layer the block owns (r18's GDS;
+  integration notes, Density).
 
-Open (each has a row in `signoff/pending`):
+Open:
 
-- Setup: -0.430 ns at 25 endpoints (r18), from -1.844 ns at 1,051 in r14. Synthesis had turned
-  the parallel-prefix carry chains into ripple chains before cell mapping, so the injection
-  loop and the arithmetic of four other units were slow (r16). The receiver now sits at its
-  pins (r17). What is left is a hold delay cell on the receiver's input nets, which r19 removes,
-  and the history unit's multiplier.
-- The cell count: 60,318 placed cells against about 33,000 (specification, Cell count). The
-  faster mapping adds 5,358 cells at synthesis.
+- The cell count: 60,468 placed cells against about 33,000 in the requirements (specification,
+  Cell count). The locked limits plan 66,000 and sign-off's size check passes (50,263 cells
+  without buffers and ties), so the row in `signoff/pending` is the project's record of the
+  miss against the requirements; sign-off does not judge it.
+- Thin margins that pass but leave little room: setup +0.0036 ns, port register skew 0.475 ns
+  against 0.5, the slowest slew 2.447 ns against 2.507 ns (a clock gate's GATE input).
+- The clock tree is longer than r18's: insertion up to 2.864 ns and 0.737 ns of register skew
+  at the slow corner, against 2.561 and 0.444 ns. Its cause (the buffers at u_vec's corners
+  are a candidate) has not been traced, and shortening the tree stays open.
+- A single `make signoff` from an empty build folder at the signed-off commit (see Status), a
+  release tag for r22, and the kit's density run on r22's GDS.
 
 ## Using the repository
 
