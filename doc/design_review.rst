@@ -312,4 +312,6 @@ state column says what has been run so far, and from which run.
      - signoff clocks (clock-pin slew at the typical corner) on the routed database
      - passes: r20's and r21's trees buffered 11 such nets; sign-off's clocks check found no
        clock pin over the limit at the typical corner on r20's routed database, on r21's and on
-       r22's final databases (run records r20 to r22)
+       r22's final databases (run records r20 to r22). The buffers are not balanced with the
+       rest of the tree: register skew at the slow corner rose from 0.444 ns (r18) to
+       0.737 ns (r22), on the branches that run through them (run record r22); open

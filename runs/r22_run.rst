@@ -79,7 +79,26 @@ The own checks of the same ``make signoff`` pass: scan flush (8 chains, 4,788 fl
 105 s), four-state reset (304 cycles), ``segment_loop`` +1.175 ns (0 of 98 endpoints failing)
 and the latency table (1,645 frames, every one 170 cycles). The block figures
 (``r22/block_figures.txt``) give 2.128 to 2.864 ns of insertion and 0.737 ns of register skew
-at the slow corner, against 2.117 to 2.561 and 0.444 ns in r18; the cause was not traced.
+at the slow corner, against 2.117 to 2.561 and 0.444 ns in r18.
+
+A probe after the sign-off (the flow's scripts on ``9_final.odb`` with its slow extraction,
+``report_checks -format full_clock_expanded``) traced the late registers: 145 register clock
+pins arrive after 2.6 ns, the latest u_seq.cycle[0..7] at 2.864 ns, then u_weight.blend and
+off_value_3 at 2.827 ns. The branch to u_seq's counter gate runs through the root delay chain
+across u_vec and back::
+
+    clkbuf_3_2_1_clk/X (sg13g2_buf_8)        0.186    8.786
+    clkbuf_u_vec_0/X (sg13g2_buf_8)          0.225    9.011
+    clkbuf_leaf_11_clk/X (sg13g2_buf_8)      0.170    9.182
+    delaybuf_30_clk/X (sg13g2_buf_16)        0.128    9.310
+    clkbuf_u_vec_10/X (sg13g2_buf_8)         0.183    9.492
+    delaybuf_29_clk/X (sg13g2_buf_16)        0.163    9.655
+    u_seq.u_count_gate.u_cell/GCLK           0.190    9.845
+
+and the weighting registers' through clkbuf_u_vec_0 and, after their gate, clkbuf_u_vec_7
+(0.207 ns). The corner buffers that keep the typical-corner clock slew under its limit
+(finding R29) were added after the tree builder balanced the branches, so they add their delay
+to the branches they sit on.
 
 ``r22/check_floorplan.txt`` is ``scripts/check_floorplan.py`` on r22's floorplan, global
 placement and final DEFs: all checks pass, every lane cell in its band.

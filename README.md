@@ -100,8 +100,13 @@ Open:
 - Thin margins that pass but leave little room: setup +0.0036 ns, port register skew 0.475 ns
   against 0.5, the slowest slew 2.447 ns against 2.507 ns (a clock gate's GATE input).
 - The clock tree is longer than r18's: insertion up to 2.864 ns and 0.737 ns of register skew
-  at the slow corner, against 2.561 and 0.444 ns. Its cause (the buffers at u_vec's corners
-  are a candidate) has not been traced, and shortening the tree stays open.
+  at the slow corner, against 2.561 and 0.444 ns. A probe on r22's final database traced it to
+  the buffers at u_vec's corners (review finding R29), which the tree builder had not balanced:
+  the branch to u_seq's counter gate (the latest registers, 2.864 ns) runs through two of them,
+  clkbuf_u_vec_0 (0.225 ns) and clkbuf_u_vec_10 (0.183 ns), and the latest weighting registers
+  (2.827 ns) through clkbuf_u_vec_0 and clkbuf_u_vec_7 (0.207 ns). Balancing those branches
+  again, or keeping the root delay chain on one side of u_vec, and shortening the tree stay
+  open.
 - A single `make signoff` from an empty build folder at the signed-off commit (see Status), a
   release tag for r22, and the kit's density run on r22's GDS.
 
