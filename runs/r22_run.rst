@@ -85,15 +85,16 @@ A probe after the sign-off (the flow's scripts on ``9_final.odb`` with its slow 
 ``report_checks -format full_clock_expanded``) traced the late registers: 145 register clock
 pins arrive after 2.6 ns, the latest u_seq.cycle[0..7] at 2.864 ns, then u_weight.blend and
 off_value_3 at 2.827 ns. The branch to u_seq's counter gate runs through the root delay chain
-across u_vec and back::
+across u_vec and back (fanout, capacitance, slew, delay and time of the capture edge at
+7.5 ns)::
 
-    clkbuf_3_2_1_clk/X (sg13g2_buf_8)        0.186    8.786
-    clkbuf_u_vec_0/X (sg13g2_buf_8)          0.225    9.011
-    clkbuf_leaf_11_clk/X (sg13g2_buf_8)      0.170    9.182
-    delaybuf_30_clk/X (sg13g2_buf_16)        0.128    9.310
-    clkbuf_u_vec_10/X (sg13g2_buf_8)         0.183    9.492
-    delaybuf_29_clk/X (sg13g2_buf_16)        0.163    9.655
-    u_seq.u_count_gate.u_cell/GCLK           0.190    9.845
+         3    0.172    0.155    0.186    8.786 ^ clkbuf_3_2_1_clk/X (sg13g2_buf_8)
+         2    0.110    0.109    0.225    9.011 ^ clkbuf_u_vec_0/X (sg13g2_buf_8)
+         2    0.036    0.050    0.170    9.182 ^ clkbuf_leaf_11_clk/X (sg13g2_buf_8)
+         4    0.131    0.069    0.128    9.310 ^ delaybuf_30_clk/X (sg13g2_buf_16)
+         1    0.108    0.104    0.183    9.492 ^ clkbuf_u_vec_10/X (sg13g2_buf_8)
+         1    0.016    0.032    0.163    9.655 ^ delaybuf_29_clk/X (sg13g2_buf_16)
+         1    0.018    0.127    0.190    9.845 ^ u_seq.u_count_gate.u_cell/GCLK (sg13g2_slgcp_1)
 
 and the weighting registers' through clkbuf_u_vec_0 and, after their gate, clkbuf_u_vec_7
 (0.207 ns). The corner buffers that keep the typical-corner clock slew under its limit
