@@ -11,8 +11,8 @@ exactly 170 cycles after the marker. It is one flat block with seven SRAM macros
 
 The picture shows the routed GDS of run r22 with its fill: the history macro and two matrix
 macros in the north row, the edge and parameter macros and the third matrix macro in the south
-row, and the vector macro alone on the west edge. The fill on Metal1 to TopMetal1 covers most of the core. The placement by unit is in
-the implementation report.
+row, and the vector macro alone on the west edge. The fill on Metal1 to TopMetal1 covers most
+of the core. The placement by unit is in the implementation report.
 
 ## Status
 
@@ -22,10 +22,11 @@ the own checks of the same `make signoff` pass. How r22 was built (run records r
 
 - Run r21 is `make gds` from an empty build folder in a clean checkout of commit 8392684. It
   repeats r20's flow and ends with the timing ECO at -0.048 ns (2 endpoints).
-- Run r22 takes a copy of r21's build folder in a clean checkout at commit 5255dcf, which adds
-  the endpoint ECO stage. The content stamps found every stage up to the timing ECO unchanged,
-  since none of their inputs changed, and `make gds` ran the endpoint ECO (-0.048 to +0.004
-  ns), the final stage and the GDS. At f8eeeb8 (the pending list without the setup row),
+- Run r22 takes a copy of r21's build folder in a clean checkout of 98e9964 with the three
+  files of the endpoint ECO stage (committed as 5255dcf, the same content) copied in. The
+  content stamps found every stage up to the timing ECO unchanged, since none of their inputs
+  changed, and `make gds` ran the endpoint ECO (-0.048 to +0.004 ns), the final stage and the
+  GDS. The checkout was then brought to f8eeeb8 without a local change. At f8eeeb8 (the pending list without the setup row),
   `make signoff NUM_CORES=7` found every stage unchanged and ran the sign-off and the own checks.
 
 So every stage ran from committed inputs, but no single `make signoff` from an empty build
