@@ -301,6 +301,9 @@ threads::
 
 On the GDS of run r18 (822 s on 2 threads, ``runs/r18/density.txt``) every layer that the block
 owns passes, the windows of Metal2 and Metal3 included, and the only rule that fails is TM2.c.
+On the GDS of run r22 (769 s, ``runs/r22/density.txt``) the same holds: Activ 36.76%, Metal1
+43.81%, Metal2 35.27%, Metal3 38.87%, Metal4 46.34%, Metal5 52.24%, TopMetal1 40.59%, and only
+TM2.c fails.
 Metal2 has the least room, 0.45 points above its minimum. The same fill on r14's routed
 database gave Metal2 36.27%, and there the kit's fill-rule checks (AFil, GFil, M1Fil to M5Fil,
 TM1Fil spacing to other layers) found nothing. The part of the kit's main deck that checks the width of

@@ -68,7 +68,7 @@ All figures come from run r22 (commit f8eeeb8, RTL 226bfe3): the sign-off run
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
 | Scan shift, four-state reset, latency table | pass | pass: 8 chains of 598 or 599 flip-flops shift through, no control output unknown after reset, 1,645 frames of 170 cycles | `make own-checks` |
 | Clock insertion and register skew, slow corner | reported | insertion 2.128 to 2.864 ns, register skew 0.737 ns (r18: 2.117 to 2.561 ns, 0.444 ns); SRAM clock pins 0.35 to 0.68 ns ahead of the register mean (`runs/r22/block_figures.txt`) | `make block-figures` |
-| Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | not run on r22's GDS; on r18's, with the same fill rules, every layer the block owns passes (integration notes, Density) | kit deck, density only |
+| Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | passes on every layer the block owns (Activ 36.76%, Metal1 to Metal5 35.27% to 52.24%, TopMetal1 40.59%); TM2.c fails, TopMetal2 is the chip's (`runs/r22/density.txt`) | kit deck, density only |
 | Hand-off views | each read back by its consumer | 12 of 12 (`runs/r22/views_check.txt`) | `make views-check` |
 
 ## Closed and open
@@ -89,7 +89,7 @@ Closed:
   (r22: -0.048 to +0.004 ns).
 - Setup, hold, recovery, slew, capacitance, clock slew at the typical corner, antennas, the
   `segment_loop` group, DRC, LVS and IR drop: all pass at sign-off (r22).
-- Metal and Activ density by the kit's rules on every layer the block owns (r18's GDS;
+- Metal and Activ density by the kit's rules on every layer the block owns (r22's GDS;
   integration notes, Density).
 
 Open:
@@ -108,8 +108,8 @@ Open:
   (2.827 ns) through clkbuf_u_vec_0 and clkbuf_u_vec_7 (0.207 ns). Balancing those branches
   again, or keeping the root delay chain on one side of u_vec, and shortening the tree stay
   open.
-- A single `make signoff` from an empty build folder at the signed-off commit (see Status), a
-  release tag for r22, and the kit's density run on r22's GDS.
+- A single `make signoff` from an empty build folder at the signed-off commit (see Status),
+  and a release tag for r22.
 
 ## Using the repository
 
