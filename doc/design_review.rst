@@ -311,7 +311,12 @@ state column says what has been run so far, and from which run.
        than 300 um (specification, Clock tree).
      - signoff clocks (clock-pin slew at the typical corner) on the routed database
      - passes: r20's and r21's trees buffered 11 such nets; sign-off's clocks check found no
-       clock pin over the limit at the typical corner on r20's routed database, on r21's and on
-       r22's final databases (run records r20 to r22). The buffers are not balanced with the
+       clock pin over the limit at the typical corner on r20's routed database, on r21's,
+       r22's and r23's final databases (run records r20 to r23). The buffers are not balanced with the
        rest of the tree: register skew at the slow corner rose from 0.444 ns (r18) to
-       0.737 ns (r22), on the branches that run through them (run record r22); open
+       0.737 ns (r22), on the branches that run through them (run record r22), and r23
+       repeats r22. Trial r24 B (branch ``trial-tree``) groups the clock gate copies by side
+       of u_vec: 2 corner buffers instead of 11, 0.30 ns less insertion and 0.21 ns less
+       register skew at the tree stage, and -0.695 against -0.854 ns at global route with no
+       overflow (run record r24); not routed, so its typical-corner clock slew is not judged,
+       and not on main; open

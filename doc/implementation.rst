@@ -10,7 +10,7 @@ on a typical-only SRAM view are marked as estimates.
 
 .. figure:: images/placement.png
 
-   Final placement of run r22, cells coloured by unit: MAC lanes red, writeback orange, injection
+   Final placement of run r23 (the same as r22's), cells coloured by unit: MAC lanes red, writeback orange, injection
    green, weighting cyan, segment loop purple, history pink, on-time extractor olive, receiver
    blue, SRAM macros dark grey. The history multiplier stage is the pink square east of the
    injection unit. The rest of this report describes release 1.0 (run r14) unless a section
@@ -91,6 +91,13 @@ r19 and r20 (runs/r19_port_registers.rst, runs/r20_trials.rst) and r21's timing 
      - an xnor2_1 (the kit's only size) drove 0.033 pF of wire to u_hist.product_low_3[30],
        0.470 ns of slew and 0.468 ns of setup time (r21)
      - r22: -0.048 to +0.004 ns in the flow, +0.0036 ns at sign-off
+
+Run r23 (runs/r23_run.rst) is release 2.0's run: one ``make signoff NUM_CORES=14`` from an
+empty build folder in a clean clone of commit f4aa991, which has the flow, RTL and constraints
+of r22. Every stage's slack report, the final DEF and netlist equal r22's byte for byte, the
+GDS files have the same content (KLayout's ``strmcmp``), and sign-off gave SIGNOFF PASS.
+Trial r24 (runs/r24_tree_trial.rst, not in release 2.0) groups the clock gate copies by side
+of u_vec, so that fewer tree nets cross the macro.
 
 Floorplan
 ---------

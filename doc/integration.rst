@@ -5,8 +5,11 @@ Integration notes
 its east side. It is one flat hardened block with seven SRAM macros inside, clocked by the chip's
 only clock, ``clk``.
 
-These notes go with run r22 (commit f8eeeb8) and its views, written by ``make views`` from
-r22's final database and read back by ``make views-check`` (12 of 12, ``runs/r22/views_check.txt``).
+These notes go with release 2.0: run r23 (``make signoff`` from an empty build folder at commit
+f4aa991) and its views, written by ``make views`` from r23's final database and read back by
+``make views-check`` (12 of 12, ``runs/r23/views_check.txt``). r23's final database, GDS and
+views equal those of run r22 (the SPEF headers differ in their date only), so the figures of
+r22 below are r23's as well.
 Where a section gives release 1.0's figures (run r14), it says so. Against release 1.0 the ports,
 pin edges, budgets and supply straps are the same, but the outline is larger, 1,861.68 x
 1,164.24 um against 1,832.88 x 1,145.34 um. Plan the chip's floorplan for the larger outline.
@@ -301,7 +304,8 @@ threads::
 
 On the GDS of run r18 (822 s on 2 threads, ``runs/r18/density.txt``) every layer that the block
 owns passes, the windows of Metal2 and Metal3 included, and the only rule that fails is TM2.c.
-On the GDS of run r22 (769 s, ``runs/r22/density.txt``) the same holds: Activ 36.76%, Metal1
+On the GDS of run r22 (769 s, ``runs/r22/density.txt``; r23's GDS has the same content) the
+same holds: Activ 36.76%, Metal1
 43.81%, Metal2 35.27%, Metal3 38.87%, Metal4 46.34%, Metal5 52.24%, TopMetal1 40.59%, and only
 TM2.c fails.
 Metal2 has the least room, 0.45 points above its minimum. The same fill on r14's routed

@@ -265,3 +265,24 @@ last full sign-off run, written by ``signoff run --record``.
      - clean (sign-off)
      - 64,110
      - 939,010
+   * - r23_run
+     - 226bfe3
+     - ``make signoff`` from an empty build folder at f4aa991, SIGNOFF PASS (the same database
+       as r22)
+     - +0.004
+     - 0
+     - +0.051
+     - 0
+     - clean (sign-off)
+     - 64,110
+     - 939,010
+   * - r24_tree_trial (B)
+     - 226bfe3
+     - global route (trial from r22's placement, branch ``trial-tree``)
+     - -0.695
+     - -39.1
+     - +0.052
+     - 0
+     - not run
+     - 64,144 (global route)
+     - 941,012 (global route)

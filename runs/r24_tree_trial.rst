@@ -1,0 +1,103 @@
+r24: clock tree trials round u_vec (A and B), judged at the tree stage and global route
+=========================================================================================
+
+Two trials on the clock tree's crossings of u_vec, the macro with cell rows on both sides.
+Both start from run r22's placed database (``5_place.odb``, made by r21 from an empty build
+folder at 8392684; run r23 made the same file again at f4aa991, and its placement, tree and
+global-route reports equal r22's byte for byte). Each ran ``make cts`` (and B ``make grt``) with
+``NUM_CORES=1`` in a clean checkout with the trial's commits, on branch ``trial-tree``:
+
+* A: commit 36354b2 (d7472ca, then the procedures moved to ``flow/sws_solver/clock_sides.tcl``,
+  an input of the tree stage only, so that placement's stamp stays unchanged);
+* B: commit 7074c19.
+
+Neither is on main. No trial went past global route, so neither has a routed, extracted or
+signed-off figure.
+
+Cause
+-----
+
+The probe on r22's final database (``r22_run.rst``) found the latest registers behind two of
+the buffers that the tree stage puts at u_vec's corners after the tree is built (finding R29):
+u_seq's counter gate through clkbuf_u_vec_0 and clkbuf_u_vec_10, the weighting registers
+through clkbuf_u_vec_0 and clkbuf_u_vec_7. In r22's tree stage 11 tree nets got such a buffer
+(``r24/tree_figures_r22.txt`` for the figures below, the log lines in ``r22_run.rst``). Eight of
+the 11 are nets of the weighting unit's gated clock: its registers lie north and south of
+u_vec, and the gate copies (``clone_clock_gates``, at most 64 registers a gate, groups halved
+along their longer side) each clock registers on both sides, so the tree below each copy
+crosses the macro, often twice on one path.
+
+Trial A: tree buffers moved to their sinks' side
+------------------------------------------------
+
+Before the corner buffers, every tree buffer beside u_vec (within its width, north or south)
+whose sinks lie mostly on the other side was moved, at its own x, to the macro's edge on that
+side. Seven buffers moved, all of them on u_weight's gated trees (for example
+``clkbuf_0_u_weight.u_gate.gclk_copy1 ... moved south of u_vec: 17 sinks north, 20 south``),
+and 10 tree nets still needed a corner buffer. Tree stage, slow corner, placement estimate
+(``scripts/block_figures --develop``, never a result)::
+
+                                  r22 (= r23)    trial A
+    insertion min / mean / max    2.147 / 2.385 / 2.817    2.147 / 2.389 / 3.468 ns
+    register skew                 0.670          1.321 ns
+    setup WNS at the tree stage   -0.166         -0.151 ns
+
+A buffer whose sinks split 17 against 20 still crosses for 17 of them, and moving it made the
+net above it cross as well. A lengthened the tree by 0.65 ns and was dropped.
+
+Trial B: gate copies grouped by side of u_vec
+---------------------------------------------
+
+``split_by_side`` groups a gate's registers by the side of each inner macro first (north,
+south, or beyond its open east end) and then halves each group by location as before; a gate
+is split when it has over 64 registers or registers on both sides. Trial A's move is not used.
+The tree stage then made 83 gate copies against 38, and only 2 tree nets needed a corner
+buffer, against 11 (``r24/cts_clock_B.txt``)::
+
+    clock: added 83 clock gate copies, at most 64 registers a gate
+    clock: clknet_3_3_1_clk drives 1 loads north of u_vec from south, 595 um round it: buffer clkbuf_u_vec_0 at 444.32 857.56
+    clock: clknet_3_2_1_clk_regs drives 2 loads north of u_vec from south, 748 um round it: buffer clkbuf_u_vec_1 at 444.32 857.56
+    clock: 2 tree nets buffered round inner macros
+
+Tree stage, slow corner, placement estimate (``r24/tree_figures_B.txt``)::
+
+                                  r22 (= r23)              trial B
+    insertion min / mean / max    2.147 / 2.385 / 2.817    2.051 / 2.361 / 2.514 ns
+    register skew                 0.670                    0.463 ns
+    fast corner, max / skew       1.386 / 0.401            1.207 / 0.262 ns
+    standard cells                62,780                   63,078
+    setup WNS at the tree stage   -0.166                   -0.225 ns
+
+Global route (``make grt NUM_CORES=1``, 1,879 s; ``r24/grt_slack_B.txt``), against r23's
+global route at f4aa991 (1,417 s on 14 threads)::
+
+                                  r23          trial B
+    overflow, usage               0, 32.06%    0, 32.15%
+    setup WNS before repair       -1.412       -1.897 ns  (both at u_inj.term_value[20])
+    setup WNS after repair        -0.854       -0.695 ns
+    setup TNS after repair        -42.813      -39.118 ns
+    segment_loop                  +1.006       +0.916 ns
+    recovery                      +0.140       +0.066 ns
+    hold, slow / fast             0.166 / 0.048    0.179 / 0.052 ns
+    buffers inserted by repair    1,349        1,165
+    cells after repair            64,041       64,144 (the legalizer's count)
+    design area                   1,370,692    1,373,846 um2 (with macros)
+
+Clock slew at the typical corner can only be judged on routed parasitics (finding R29). A probe
+(``r24/typ_clock.tcl``: typical Liberty, nominal capacitance, a fresh global route of the same
+database) reads, on the global-route estimate, 3 clock pins over 150 ps in B against 1 in r23,
+worst 193.3 against 183.2 ps at u_mtx2.read_done (``r24/typ_clock_B.txt``,
+``r24/typ_clock_r23.txt``). r23's estimate is pessimistic here: r22's sign-off measured 135.84 ps
+at most on the routed and extracted database of the same tree. New in B is
+u_inj.select_p[14] at 165.7 ps (133.6 in r23).
+
+Judgement
+---------
+
+B shortens the longest insertion by 0.30 ns and the register skew by 0.21 ns at the tree
+stage, and global route ends 0.16 ns better after repair with no overflow; recovery keeps
++0.066 ns. It has 298 more cells at the tree stage (45 of them gate copies), though global
+route's repair then inserted 184 fewer buffers, and its typical-corner clock slew can only be
+judged by a routed run. It is the candidate for the next
+full run, which would also have to repeat the routed ECOs; it is not on main, and the signed-off
+state (r23) does not contain it.

@@ -7,41 +7,35 @@ freewheeling legs through their sub-step segments, solves a 24-node network with
 inverse matrix on 6 MAC lanes in four passes, and sends the 24 node voltages east, the last word
 exactly 170 cycles after the marker. It is one flat block with seven SRAM macros.
 
-![Routed block of run r22](doc/images/routed.png)
+![Routed block of run r23](doc/images/routed.png)
 
-The picture shows the routed GDS of run r22 with its fill: the history macro and two matrix
+The picture shows the routed GDS of run r23 with its fill: the history macro and two matrix
 macros in the north row, the edge and parameter macros and the third matrix macro in the south
 row, and the vector macro alone on the west edge. The fill on Metal1 to TopMetal1 covers most
 of the core. The placement by unit is in the implementation report.
 
 ## Status
 
-The design is **signed off**: `make signoff` gave **SIGNOFF PASS** (28 checks passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record) on run r22 at commit f8eeeb8, and
-the own checks of the same `make signoff` pass. How r22 was built (run records r21 and r22):
+The design is **signed off**: one `make signoff NUM_CORES=14` from an empty build folder, in a
+clean clone of commit f4aa991 (run r23, `runs/r23_run.rst`), ran every stage from synthesis
+to the GDS and gave **SIGNOFF PASS** (28 checks passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record), and the own checks of the same `make signoff` pass. Its stage
+reports, final DEF and netlist equal those of run r22 byte for byte, and KLayout's `strmcmp`
+finds no difference between the two GDS files, so r23 repeats r21's and r22's figures.
 
-- Run r21 is `make gds` from an empty build folder in a clean checkout of commit 8392684. It
-  repeats r20's flow and ends with the timing ECO at -0.048 ns (2 endpoints).
-- Run r22 takes a copy of r21's build folder in a clean checkout of 98e9964 with the three
-  files of the endpoint ECO stage (committed as 5255dcf, the same content) copied in. The
-  content stamps found every stage up to the timing ECO unchanged, since none of their inputs
-  changed, and `make gds` ran the endpoint ECO (-0.048 to +0.004 ns), the final stage and the
-  GDS. The checkout was then brought to f8eeeb8 without a local change. At f8eeeb8 (the pending list without the setup row),
-  `make signoff NUM_CORES=7` found every stage unchanged and ran the sign-off and the own checks.
-
-So every stage ran from committed inputs, but no single `make signoff` from an empty build
-folder at f8eeeb8 has been run; it would repeat r21's stages and r22's. Later commits on main
-change documents and records, and one comment in `flow/sws_solver/eco_end.tcl` (commit
-fd675da); a `make` there would therefore run the endpoint ECO again with the same commands.
-
-The views of r22 were written by `make views` and read back by `make views-check` (12 of 12,
-`runs/r22/views_check.txt`). No release tag marks r22 yet; release 1.0 (tag `v1.0`, commit
-35e6aa9, run r14) is the last tagged hand-off, on the smaller outline of 1,832.88 x 1,145.34 um.
+Release 2.0 (tag `v2.0`) marks the commit that records r23. Between f4aa991 and that commit
+only documents, run records, report excerpts and the README change; no input of a flow stage,
+the RTL, the constraints or the sign-off configuration does. Its views were written by
+`make views` from r23's final database and read back by `make views-check` (12 of 12,
+`runs/r23/views_check.txt`); they equal r22's, except the date in the SPEF header. Release 1.0
+(tag `v1.0`, commit 35e6aa9, run r14) was the last hand-off before, on the smaller outline of
+1,832.88 x 1,145.34 um.
 
 ## Targets and results
 
-All figures come from run r22 (commit f8eeeb8, RTL 226bfe3): the sign-off run
-(`build/signoff/full`) and the own checks on the final database, unless the row says otherwise.
+All figures come from run r23 (`make signoff` from an empty build folder at commit f4aa991, RTL
+226bfe3): the sign-off run (`build/signoff/full`) and the own checks on the final database,
+unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -53,7 +47,7 @@ All figures come from run r22 (commit f8eeeb8, RTL 226bfe3): the sign-off run
 | Throughput, sustained workload | one step every 200 cycles | 200 cycles | sign-off bench |
 | Standard cells as placed | about 33,000 (the locked limits: 66,000 planned) | 60,468 placed, 53,551 synthesized; sign-off counts 50,263 without buffers and ties | flow reports, sign-off size |
 | Outline | rectangle 1.6:1, 54% starting utilization; die at most 2,209,433 um2 | 1,861.68 x 1,164.24 um (2.167 mm2, 1.599:1), 54.0% | flow reports, sign-off |
-| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database (`runs/r22/check_floorplan.txt`) | `scripts/check_floorplan.py` |
+| Lane placement | every lane in the band of its matrix macro | all 6 lanes inside their bands at global placement and in the final database (`runs/r23/check_floorplan.txt`) | `scripts/check_floorplan.py` |
 | Routing | no overflow, no violation | no global-route overflow (32.06%), 0 router violations | flow, sign-off |
 | Antennas | none | none | sign-off |
 | Slew and capacitance | Liberty and SDC limits | no pin over; worst slew u_seg.g_slot[0].u_gate.u_cell/GATE 2.447 ns against 2.507, worst capacitance u_vec.u_ram/A_DOUT[19] 57.37 fF against 64 (slow corner) | sign-off |
@@ -61,15 +55,15 @@ All figures come from run r22 (commit f8eeeb8, RTL 226bfe3): the sign-off run
 | Port register skew | 0.5 ns (func), 1.2 ns (shift) | 0.475 ns at the slow corner (u_seq.cycle[3]) | sign-off clocks |
 | Static IR drop | 3% on each rail | 0.076% on VDD and 0.055% on VSS | sign-off |
 | Power, typical corner (estimate) | reported | 39.97 mW | sign-off |
-| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean, with the fill (862 rules, 3,893 s on 7 threads) | sign-off |
+| DRC (SRAMs as the kit's black boxes) | clean, no waiver | clean, with the fill (862 rules, 3,479 s with `-j 14`) | sign-off |
 | LVS (SRAMs as the kit's black boxes) | clean | clean (139,114 instances, 64,428 nets, 94 ports) | sign-off |
 | Other sign-off checks (placement, grid, macros, structure, crossings, equivalence, RTL, corners, parasitics, constraints, exceptions, gate-level runs, goals) | pass | pass | sign-off |
 | Coverage | 90% of lines and branches | 100% of lines (547) and branches (258) | sign-off |
 | Mutants | 85% of 30 and 70% of 20 | 93.3% and 100% | sign-off |
 | Scan shift, four-state reset, latency table | pass | pass: 8 chains of 598 or 599 flip-flops shift through, no control output unknown after reset, 1,645 frames of 170 cycles | `make own-checks` |
-| Clock insertion and register skew, slow corner | reported | insertion 2.128 to 2.864 ns, register skew 0.737 ns (r18: 2.117 to 2.561 ns, 0.444 ns); SRAM clock pins 0.35 to 0.68 ns ahead of the register mean (`runs/r22/block_figures.txt`) | `make block-figures` |
+| Clock insertion and register skew, slow corner | reported | insertion 2.128 to 2.864 ns, register skew 0.737 ns (r18: 2.117 to 2.561 ns, 0.444 ns); SRAM clock pins 0.35 to 0.68 ns ahead of the register mean (`runs/r23/block_figures.txt`) | `make block-figures` |
 | Metal and Activ density, the kit's rules (not a limit of the block) | the kit's rules | passes on every layer the block owns (Activ 36.76%, Metal1 to Metal5 35.27% to 52.24%, TopMetal1 40.59%); TM2.c fails, TopMetal2 is the chip's (`runs/r22/density.txt`) | kit deck, density only |
-| Hand-off views | each read back by its consumer | 12 of 12 (`runs/r22/views_check.txt`) | `make views-check` |
+| Hand-off views | each read back by its consumer | 12 of 12 (`runs/r23/views_check.txt`) | `make views-check` |
 
 ## Closed and open
 
@@ -88,9 +82,12 @@ Closed:
   reroute; r21: -0.081 to -0.048 ns, 24 electrical misses to none) and the endpoint ECO
   (r22: -0.048 to +0.004 ns).
 - Setup, hold, recovery, slew, capacitance, clock slew at the typical corner, antennas, the
-  `segment_loop` group, DRC, LVS and IR drop: all pass at sign-off (r22).
-- Metal and Activ density by the kit's rules on every layer the block owns (r22's GDS;
-  integration notes, Density).
+  `segment_loop` group, DRC, LVS and IR drop: all pass at sign-off (r22, and r23 from an empty
+  build folder).
+- One `make signoff` from an empty build folder at a committed state gives SIGNOFF PASS with
+  the own checks passing (r23 at f4aa991), and release 2.0 marks it.
+- Metal and Activ density by the kit's rules on every layer the block owns (r22's GDS, whose
+  content r23's equals; integration notes, Density).
 
 Open:
 
@@ -105,11 +102,14 @@ Open:
   the buffers at u_vec's corners (review finding R29), which the tree builder had not balanced:
   the branch to u_seq's counter gate (the latest registers, 2.864 ns) runs through two of them,
   clkbuf_u_vec_0 (0.225 ns) and clkbuf_u_vec_10 (0.183 ns), and the latest weighting registers
-  (2.827 ns) through clkbuf_u_vec_0 and clkbuf_u_vec_7 (0.207 ns). Balancing those branches
-  again, or keeping the root delay chain on one side of u_vec, and shortening the tree stay
-  open.
-- A single `make signoff` from an empty build folder at the signed-off commit (see Status),
-  and a release tag for r22.
+  (2.827 ns) through clkbuf_u_vec_0 and clkbuf_u_vec_7 (0.207 ns). Eight of the eleven nets
+  that got such a buffer belong to the weighting unit's gated clock, whose gate copies each
+  clock registers on both sides of u_vec. Trial r24 B (branch `trial-tree`,
+  `runs/r24_tree_trial.rst`) groups the gate copies by side of u_vec: 2 corner buffers
+  instead of 11, insertion up to 2.514 against 2.817 ns and register skew 0.463 against
+  0.670 ns at the tree stage (placement estimate), and global route at -0.695 against
+  -0.854 ns with no overflow. It has not been routed to an extracted or signed-off figure
+  (its typical-corner clock slew is not judged) and is not on main, so the tree stays open.
 
 ## Using the repository
 
