@@ -318,5 +318,6 @@ state column says what has been run so far, and from which run.
        repeats r22. Trial r24 B (branch ``trial-tree``) groups the clock gate copies by side
        of u_vec: 2 corner buffers instead of 11, 0.30 ns less insertion and 0.21 ns less
        register skew at the tree stage, and -0.695 against -0.854 ns at global route with no
-       overflow (run record r24); not routed, so its typical-corner clock slew is not judged,
-       and not on main; open
+       overflow; routed and extracted, -0.183 ns of setup and -0.117 ns of recovery, at two
+       weak reset-tree leaves that the shorter branches expose (run record r24). Not on main;
+       open

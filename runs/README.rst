@@ -278,11 +278,12 @@ last full sign-off run, written by ``signoff run --record``.
      - 939,010
    * - r24_tree_trial (B)
      - 226bfe3
-     - global route (trial from r22's placement, branch ``trial-tree``)
-     - -0.695
-     - -39.1
-     - +0.052
+     - detailed route, extracted with sign-off's rules (trial from r22's placement, branch
+       ``trial-tree``; global route -0.695, TNS -39.1; recovery -0.117 after routing)
+     - -0.183
+     - -1.1
+     - +0.027
      - 0
-     - not run
+     - 0 router violations
      - 64,144 (global route)
      - 941,012 (global route)

@@ -11,8 +11,8 @@ global-route reports equal r22's byte for byte). Each ran ``make cts`` (and B ``
   an input of the tree stage only, so that placement's stamp stays unchanged);
 * B: commit 7074c19.
 
-Neither is on main. No trial went past global route, so neither has a routed, extracted or
-signed-off figure.
+Neither is on main. A went as far as the tree stage, B as far as detailed routing and the extraction
+of the routed database; neither has an ECO'd or signed-off figure.
 
 Cause
 -----
@@ -91,6 +91,33 @@ worst 193.3 against 183.2 ps at u_mtx2.read_done (``r24/typ_clock_B.txt``,
 at most on the routed and extracted database of the same tree. New in B is
 u_inj.select_p[14] at 165.7 ps (133.6 in r23).
 
+Detailed route of B
+-------------------
+
+``make route NUM_CORES=4`` on B's global route (6,428 s, while r23's sign-off ran) ended with
+0 router violations after one antenna round (2 nets). The route stage writes no slack report;
+the timing ECO's first step, ``flow/lib/extract.tcl`` with ``FLOW_EXTRACT_STAGE=8_route``, was
+run alone on it (8 threads, 103 s) for the extracted figures (``r24/route_slack_B.txt``),
+against r23's routed database::
+
+                                  r23          trial B
+    setup WNS / TNS               -0.081 / -0.427    -0.183 / -1.107 ns
+    segment_loop                  +1.174       +1.035 ns
+    recovery                      +0.194       -0.117 ns
+    hold, slow / fast             0.074 / 0.026      0.055 / 0.027 ns
+
+The recovery miss (``r24/recovery_path_B.txt``, from ``r24/recovery.tcl``) is at
+u_weight.blend[25]: rst_n arrives at 9.096 ns through the reset tree, whose last two buffers are
+weak for their loads (reset_tree_2_24, a buf_4, drives 0.234 pF at 0.381 ns of slew;
+reset_tree_1_193, a buf_2, drives 0.225 pF at 0.716 ns of slew and 0.590 ns of delay). The
+capture clock reaches the register at 9.692 ns. In r22's final database (the same as r23's)
+the weighting registers are clocked later, u_weight.blend[20] at 10.058 ns through
+clkbuf_u_vec_0 and, after the gate, clkbuf_u_vec_7 (``r22_run.rst``), which hid the slow reset
+leaves; B's shorter branch exposes them. The fix lies in the reset tree (stronger
+leaf buffers, or leaves that do not span u_vec), which is built at placement, before the
+clock tree. B's setup miss after routing, -0.183 ns at u_hist.branch_voltage_2[30], is in the
+range that the two routed ECOs took from -0.081 to +0.004 ns in r23, but no ECO was run on B.
+
 Judgement
 ---------
 
@@ -98,6 +125,7 @@ B shortens the longest insertion by 0.30 ns and the register skew by 0.21 ns at 
 stage, and global route ends 0.16 ns better after repair with no overflow; recovery keeps
 +0.066 ns. It has 298 more cells at the tree stage (45 of them gate copies), though global
 route's repair then inserted 184 fewer buffers, and its typical-corner clock slew can only be
-judged by a routed run. It is the candidate for the next
-full run, which would also have to repeat the routed ECOs; it is not on main, and the signed-off
-state (r23) does not contain it.
+judged by a routed run. After detailed routing it
+reads -0.183 ns of setup and -0.117 ns of recovery against r23's -0.081 and +0.194 ns, so B
+alone is not an improvement: it needs the reset tree's leaves fixed first. It is not on main,
+and the signed-off state (r23) does not contain it.

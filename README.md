@@ -108,8 +108,10 @@ Open:
   `runs/r24_tree_trial.rst`) groups the gate copies by side of u_vec: 2 corner buffers
   instead of 11, insertion up to 2.514 against 2.817 ns and register skew 0.463 against
   0.670 ns at the tree stage (placement estimate), and global route at -0.695 against
-  -0.854 ns with no overflow. It has not been routed to an extracted or signed-off figure
-  (its typical-corner clock slew is not judged) and is not on main, so the tree stays open.
+  -0.854 ns with no overflow. Routed and extracted, it reads -0.183 ns of setup and
+  -0.117 ns of recovery against r23's -0.081 and +0.194 ns: the shorter branches expose two
+  weak reset-tree leaves (a buf_2 driving 0.225 pF at 0.716 ns of slew). It is not on main, and
+  the tree stays open.
 
 ## Using the repository
 
