@@ -88,11 +88,34 @@ together with their neighbours in the gate-capture unit and the DAC streamer. ``
 therefore reach the block's pin earlier than those neighbours' registers by the block's
 insertion delay.
 
-The insertion delay of r11 is measured on its final database (``make block-figures``), which had
-not been written at this commit, so it is not given here. At r11's clock tree stage, with
-placement parasitics, the registers' mean clock arrival was 2.399 ns at the slow corner. The
-last measured insertion delay is r08's, 2.43 to 2.87 ns at the slow corner, with 8 lanes on a
-larger outline.
+The insertion delay of the release is measured on r23's final database with the sign-off
+parasitics (``make block-figures``, ``runs/r23/block_figures.txt``), as the clock arrival at the
+4,788 register clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register clock arrival
+     - Slow (ns)
+     - Fast (ns)
+   * - min
+     - 2.128
+     - 0.892
+   * - mean
+     - 2.365
+     - 0.992
+   * - max
+     - 2.864
+     - 1.205
+
+Balance the chip's tree to the mean: ``clk`` must reach the block's pin 2.365 ns (slow) or
+0.992 ns (fast) before the neighbours' registers are clocked, because the port budgets count
+from the mean arrival (Ports and budgets). The timing models' ``max_clock_tree_path`` arc below
+is not that figure: it is 2.597 ns (slow) and 1.111 ns (fast), 0.232 ns and 0.119 ns later than
+the mean, and ``min_clock_tree_path`` gives the early SRAM clock pins. A clock tree tool that
+takes ``max_clock_tree_path`` as the pin's insertion delay clocks the neighbours that much after
+the block's registers, which takes it from the west setup budget and from the east link's hold,
+whose budget is 0.0 ns. Give the tool the mean arrival as the pin's insertion delay instead.
 
 The Liberty timing models give every arc against the clock edge at the ``clk`` pin, with the
 block's own tree inside the arc. The pin carries the tree as ``min_clock_tree_path`` and
@@ -326,7 +349,8 @@ Test
 
 In the functional mode tie or drive ``scan_en`` low. In the shift mode (``scan_en`` high,
 ``rst_n`` high, 40 ns period) the eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and
-every SRAM is disabled. Capture is timed by the functional mode.
+every SRAM is disabled. Capture is timed by the functional mode. After a scan shift, assert
+``rst_n`` before functional operation.
 
 Configuration
 -------------

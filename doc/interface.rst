@@ -139,7 +139,7 @@ consecutive addresses from the start address.
    * - 0
      - matrix
      - 0 to 575, address = 24r + j for M(r, j)
-     - coefficient in bits 17:0
+     - coefficient in bits 17:0, bits 31:18 are ignored
    * - 1
      - parameters
      - 0 to 85, address = 2·word + half
@@ -282,7 +282,7 @@ status clear. Reset clears both.
      - unknown header kind
      - dropped
    * - 2
-     - third edge of a switch in one step
+     - third edge of a switch in one step, whatever its time
      - dropped
    * - 3
      - edge not later than the previous edge of its switch
@@ -312,9 +312,10 @@ Reset
 -----
 
 While rst_n is low, w_ready, e_valid, e_last, e_data, sts_err and sts_code are low, so no west
-word is accepted and no frame word is sent. A frame in progress stops at the reset. The chip
-releases rst_n just after a rising edge of clk. The first cycle after the release is the cycle
-that starts with the next rising edge, the first one at which rst_n is high. It is a normal
+word is accepted and no frame word is sent. A frame in progress stops at the reset. rst_n must
+be low across at least one rising edge of clk. The chip releases rst_n just after a rising edge
+of clk. The first cycle after the release is the cycle that starts with the next rising edge,
+the first one at which rst_n is high. It is a normal
 cycle: the block is idle and w_ready is high, so a marker offered in that cycle is accepted at
 its end. The reset clears all configuration, so the frames that
 follow are zero until a commit has been swapped in.

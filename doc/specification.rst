@@ -8,7 +8,7 @@ solves the 24-node network with a precomputed inverse conductance matrix, and se
 voltages to the DAC streamer on its east side. The last word of that frame leaves exactly 170
 cycles after the marker is accepted, in every step.
 
-The block is one flat level, ``sws_solver``, on IHP SG13G2. It holds about 54,000 placed
+The block is one flat level, ``sws_solver``, on IHP SG13G2. It holds about 60,000 placed
 standard cells, against the stated size of about 33,000 (see Cell count), and seven
 single-port SRAM macros. The circuit sizes are fixed at compile time.
 
@@ -181,10 +181,10 @@ switch state. ``J_on - J_off`` is exact in 33 bits.
 Injection assembly (u_inj)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The injection register holds 24 values acc(0) to acc(23), cleared in cycle 1 of every step,
-before the first term. A
-term (x, p, n) subtracts x at node p and adds x at node n, each add with sat32. A node number of
-0, or above 24, is ground and is skipped. A term whose p equals n is skipped entirely. The terms
+The injection register holds 24 values acc(0) to acc(23), where acc(j) belongs to node j + 1,
+cleared in cycle 1 of every step, before the first term. A term (x, p, n) subtracts x at node p
+and adds x at node n, each add with sat32. A node number of 0, or above 24, is ground and is
+skipped. A term whose p equals n is skipped entirely. The terms
 arrive in this order, one a cycle:
 
 1. the 32 branches, term (J, p, n), in branch order,
@@ -223,7 +223,8 @@ History unit (u_hist)
 
 After the last pass, the history unit updates every branch, one a cycle::
 
-    vb     = sat32(V(p) - V(n))          V(0) = 0, V(node) = v(node - 1)
+    vb     = sat32(V(p) - V(n))          V(node) = v(node - 1) for nodes 1 to 24,
+                                         and 0 for node 0 and nodes above 24
     h_next = (type = 0) ? 0 : sat32(J + rnd(g · vb, 14))
 
 J is the branch's injection value of this step. For a companion branch this is
